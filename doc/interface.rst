@@ -424,7 +424,7 @@ A ring reset returns the ring node and CONTROL and SCRATCH to their reset values
 
 Configuration and status never depend on how many transfers came before a reset, because the ring node sends the whole configuration to the core continually, and the core sends its status back the same way.
 
-At power-up, hold both resets low together, with both clocks running. A core reset that begins while the ring reset is low also clears the block's count of outstanding fills, so the host must have no reads outstanding then.
+At power-up, hold both resets low together, with both clocks running. A core reset during which the ring reset is also low counts as a power-on reset: it also clears the block's count of outstanding fills, so the host must have no reads outstanding then.
 
 Test modes
 ----------
