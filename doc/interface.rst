@@ -288,12 +288,12 @@ Counters are 32 bits wide, start at zero after a core reset, and wrap modulo 2^3
 Completion counters
 -------------------
 
-An atomic that executes with status 0 and has ``completion_enable`` set adds 1 to ``completion_counter``, provided that the CONTROL register's completion enable is set. Error responses never increment a counter. The increment is applied after the atomic's write and before or at the edge at which its response appears on the stream. An event and one or more completions that reach the same counter in the same edge are all applied; none is lost.
+An atomic that executes with status 0 and has ``completion_enable`` set adds 1 to ``completion_counter``, provided that the CONTROL register's completion enable is set. Error responses never increment a counter. The increment is applied within a few edges after the atomic's response is formed, and always before the next event or completion to the same counter is judged against a threshold. An event and one or more completions that reach the same counter in the same edge are all applied; none is lost.
 
 Posted commands
 ---------------
 
-A post is kept in the list of its trigger counter. Lists are kept in posting order, and only the head of a list can be released. The head is due when ``(count - threshold) mod 2^32`` is below 2^31, where ``count`` is the counter's value. A threshold must therefore lie less than 2^31 ahead of the count when it is posted. A threshold that lies 2^31 or more ahead is taken as already reached.
+A post is kept in the list of its trigger counter. Lists are kept in posting order, and only the head of a list can be released. The head is due when ``(count - threshold) mod 2^32`` is below 2^31, where ``count`` is the counter's value. A threshold must therefore lie at most 2^31 ahead of the count when it is posted. A threshold that lies more than 2^31 ahead is taken as already reached.
 
 A due head is released and executes like a command that was not posted, except that its response goes to rsp1 with source 1. The next entry then becomes the head and is released in its turn once due. Releases stop while the CONTROL register's release enable is clear, and posts are still taken.
 
