@@ -563,14 +563,31 @@ module tae_trigger
         exclude[candidate[b]] = 1'b1;
       end
       free_bits = ~in_use[b*256 +: 256] & ~exclude;
-      found     = 1'b0;
-      first     = '0;
-      for (int i = 255; i >= 0; i--) begin
-        if (free_bits[i]) begin
-          found = 1'b1;
-          first = 8'(i);
+    end
+
+    // Find the lowest free entry in two levels of sixteen, so the search is a tree
+    logic [15:0]      group_any;
+    logic [15:0][3:0] group_first;
+    logic [3:0]       group_pick;
+
+    always_comb begin
+      for (int g = 0; g < 16; g++) begin
+        group_any[g]   = |free_bits[g*16 +: 16];
+        group_first[g] = '0;
+        for (int i = 15; i >= 0; i--) begin
+          if (free_bits[g*16 + i]) begin
+            group_first[g] = 4'(i);
+          end
         end
       end
+      group_pick = '0;
+      for (int g = 15; g >= 0; g--) begin
+        if (group_any[g]) begin
+          group_pick = 4'(g);
+        end
+      end
+      found = |group_any;
+      first = {group_pick, group_first[group_pick]};
     end
 
     always_ff @(posedge clk) begin
