@@ -2,7 +2,7 @@
 module lynden_tae
   import tae_pkg::*;
 #(
-  parameter int SB_DEPTH = 32
+  parameter int SB_DEPTH = 16
 ) (
   input  logic         core_clk,
   input  logic         ring_clk,
