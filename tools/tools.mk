@@ -1,0 +1,41 @@
+# Tool commands of the flow
+
+TOOLS_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+
+# Every tool runs on 8 threads, so runs repeat on any machine
+THREADS := 8
+
+# Synthesis: the Tcl script reads its settings from the environment, and
+# the last note of the run gives cells, area and the estimated slack
+run_synthesis = gatesyn $(TOOLS_DIR)/synth.tcl
+synthesis_summary = grep -h 'FLOW-040' $(1) || true
+
+# Place and route: one OpenROAD Tcl script a stage
+run_layout = laypnr -exit $(1)
+
+# Equivalence of the last netlist with the RTL. Where the reference shows
+# values that the RTL leaves open, any value of the netlist passes there.
+# The checker refuses paths through the build link and inputs in its
+# working folder, so it runs in the real folder with the inputs one folder
+# below.
+EQUIVALENCE_TEMPLATE := $(TOOLS_DIR)/eqcheck.yaml.in
+
+define run_equivalence
+	@mkdir -p $(EQUIVALENCE_DIR)/input
+	@gatesyn ref --top $(DESIGN_TOP) $(foreach lib,$(LIBS_SS) $(MACRO_LIBS),--lib $(lib)) \
+	    --remove-port scan_out --all-boxes --threads $(THREADS) \
+	    --findings $(EQUIVALENCE_DIR)/input/ref.findings \
+	    -o $(EQUIVALENCE_DIR)/input/ref.v $(RTL_SOURCES) > $(EQUIVALENCE_DIR)/reference.log 2>&1 \
+	    || { tail -n 20 $(EQUIVALENCE_DIR)/reference.log; exit 1; }
+	@rm -rf $(EQUIVALENCE_DIR)/input/hints
+	@cp -r $(SYNTH_DIR)/hints $(EQUIVALENCE_DIR)/input/hints
+	@golden_x=free; \
+	    grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQUIVALENCE_DIR)/input/ref.findings \
+	    && golden_x=dont_care; \
+	    sed -e 's|@TOP@|$(DESIGN_TOP)|g' -e "s|@GOLDEN_X@|$$golden_x|" \
+	    -e "s|@LIBS@|$(foreach lib,$(LIBS_SS) $(MACRO_LIBS),'$(lib)',)|" \
+	    -e 's|,\]|]|' -e 's|@THREADS@|$(THREADS)|' \
+	    $(EQUIVALENCE_TEMPLATE) > $(EQUIVALENCE_DIR)/job.yaml
+	@cd $$(realpath $(EQUIVALENCE_DIR)) && eqcheck --config job.yaml > run.log 2>&1; \
+	    status=$$?; grep -h 'Verdict' run.log || tail -n 5 run.log; exit $$status
+endef
