@@ -1,0 +1,174 @@
+# Layout session set-up
+
+source $env(REPO_ROOT)/flow/settings.tcl
+set flow_dir $env(FLOW_DIR)
+set_thread_count $env(THREADS)
+
+# Read the kit: technology, cells and macros, slow corner
+read_lef $env(TECH_LEF)
+foreach lef [concat $env(CELL_LEFS) $env(MACRO_LEFS)] {
+    read_lef $lef
+}
+foreach lib [concat $env(LIBS_SS) $env(MACRO_LIBS)] {
+    read_liberty $lib
+}
+
+# Print a line of the stage's report, which make shows
+proc report {message} {
+    puts "flow: $message"
+}
+
+# Stop a stage with a message that make shows
+proc stage_error {message} {
+    puts "ERROR: $message"
+    exit 1
+}
+
+# Load the database that the previous stage saved
+proc load_stage {name} {
+    global flow_dir
+    set path $flow_dir/$name.odb
+    if {![file exists $path]} {
+        stage_error "$path is missing; run the stage that makes it"
+    }
+    read_db $path
+}
+
+# Save the database and its DEF for the next stage
+proc save_stage {name} {
+    global flow_dir
+    write_db $flow_dir/$name.odb
+    write_def $flow_dir/$name.def
+    report "saved $name.odb and $name.def"
+}
+
+# Wire parasitics of the kit; the kit leaves M8 and M9 without resistance,
+# which stops the drop analysis.
+proc set_wire_parasitics {} {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
+# Read the constraints and refuse any object query in them that finds
+# nothing, so a renamed port or cell cannot drop a constraint unseen.
+proc read_constraints {sdc} {
+    set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+    foreach query $queries {
+        rename ::$query ::strict_$query
+        proc ::$query {args} [string map [list QUERY $query] {
+            set result [::strict_QUERY {*}$args]
+            if {"-of_objects" in $args || "-quiet" in $args} {
+                return $result
+            }
+            set options {}
+            set patterns {}
+            for {set i 0} {$i < [llength $args]} {incr i} {
+                set word [lindex $args $i]
+                if {$word in {-filter -hsc}} {
+                    lappend options $word [lindex $args [incr i]]
+                } elseif {[string match -* $word]} {
+                    lappend options $word
+                } else {
+                    lappend patterns {*}$word
+                }
+            }
+            if {![llength $patterns]} {
+                set patterns [list *]
+            }
+            foreach pattern $patterns {
+                if {![llength [::strict_QUERY {*}$options $pattern]]} {
+                    lappend ::constraint_misses "QUERY $options $pattern"
+                }
+            }
+            return $result
+        }]
+    }
+    set ::constraint_misses {}
+    set failed [catch {uplevel #0 [list source $sdc]} message]
+    foreach query $queries {
+        rename ::$query {}
+        rename ::strict_$query ::$query
+    }
+    if {$failed} {
+        stage_error "reading $sdc: $message"
+    }
+    if {[llength $::constraint_misses]} {
+        foreach miss $::constraint_misses {
+            puts "ERROR: $sdc: $miss matches nothing"
+        }
+        stage_error "[llength $::constraint_misses] constraint queries match nothing"
+    }
+    report "read [file tail $sdc]: every query matches"
+}
+
+# Sum the area of the cells, taps aside, and of the macros against the core
+proc area_figures {} {
+    global tap_cell
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set figures [dict create cells 0 cell_area 0.0 macro_area 0.0 \
+        core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        if {[$master isBlock]} {
+            dict set figures macro_area [expr {[dict get $figures macro_area] + $area}]
+        } elseif {[$master getName] ne $tap_cell} {
+            dict set figures cell_area [expr {[dict get $figures cell_area] + $area}]
+            dict incr figures cells
+        }
+    }
+    dict with figures {
+        dict set figures utilization [expr {($cell_area + $macro_area) / $core_area}]
+    }
+    return $figures
+}
+
+# Refuse a timing endpoint that no constraint reaches
+proc check_constrained {} {
+    set setup_report [file join $::flow_dir check_setup.rpt]
+    check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay > $setup_report
+    set handle [open $setup_report]
+    set text [string trim [read $handle]]
+    close $handle
+    if {$text ne ""} {
+        puts $text
+        stage_error "the constraints leave timing endpoints open (see $setup_report)"
+    }
+    report "every timing endpoint is constrained"
+}
+
+# Refuse an instance whose supply pins are not on the supply nets
+proc check_supply_pins {} {
+    set open 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type ni {POWER GROUND}} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne $type} {
+                incr open
+                if {$open <= 20} {
+                    puts "ERROR: [$inst getName]/[[$iterm getMTerm] getName] is not on a $type net"
+                }
+            }
+        }
+    }
+    if {$open} {
+        stage_error "$open supply pins are unconnected"
+    }
+    report "every supply pin is on a supply net"
+}
+
+# Refuse a supply net whose grid does not reach every pin
+proc check_supplies {} {
+    check_supply_pins
+    foreach net {VDD VSS} {
+        if {[catch {check_power_grid -net $net} message]} {
+            stage_error "supply net $net fails its grid check: $message"
+        }
+    }
+    report "VDD and VSS reach every supply pin"
+}

@@ -1,0 +1,39 @@
+# Lynden-TAE layout settings
+
+# Floorplan
+set die_width 368.0
+set die_height 184.0
+set core_margin 1.08
+set utilization_target 0.54
+set utilization_tolerance 0.04
+
+# Macros
+set macro_halo 2.0
+set macro_channel 10.0
+set macro_orientations {R0 MY}
+
+# Pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# Taps
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 24.0
+
+# Power grid
+set power_pin_layer M9
+
+# Placement
+set place_density 0.62
+
+# Routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_signal_layer M7
+set supply_only_layers {M8 M9}
+
+# Scan
+set scan_chains 16
+set scan_column_width 5.0
+set scan_lockup_cell DLLx1_ASAP7_75t_R
+set sync_module tae_sync
