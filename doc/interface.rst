@@ -3,7 +3,7 @@ Lynden-TAE interface
 
 Lynden-TAE executes 64-bit atomic operations on host memory words for one network port of the adapter. You hand it commands on the west edge and events that advance 256 completion counters. A command either executes at once or is posted against a counter and executes when that counter reaches the command's threshold. Each executed atomic returns the old value of its word on one of two response streams at the east edge. The block keeps the words it works on in a cache and fetches and writes back words through the north port. Configuration and status are reached over an 8-bit register ring on its own clock.
 
-This page gives everything that can be seen at the ports and registers. The implementation plan is in the specification.
+This page gives everything that can be seen at the ports and registers. The implementation is described in the Lynden-TAE specification.
 
 Ports
 -----
@@ -263,9 +263,9 @@ Response word
    * - 4 to 7
      - not used
 
-Rsp0 carries every atomic that executes without being posted, and every error response. Rsp1 carries every released atomic. Both checks on a command take place when it is accepted, so a post with a reserved opcode or a misaligned address is answered at once on rsp0 and is never posted. Every accepted command produces exactly one response.
+Rsp0 carries every atomic that executes without being posted, and every error response. Rsp1 carries every released atomic. Both checks on a command take place when it is accepted, and a command that fails both gets status 1. A post with a reserved opcode or a misaligned address is therefore answered at once on rsp0 and is never posted. Every accepted command produces exactly one response.
 
-Responses on one stream leave in the order in which the block produced them. This order is not the command order: a miss lets later hits overtake it, and an error response can overtake an atomic that was accepted before it. Use the tag to match responses to commands.
+Responses on one stream leave in the order in which the block produced them. This order is not the command order. A miss lets later hits overtake it, and on rsp0 results and error responses take turns, so either can overtake the other. Use the tag to match responses to commands.
 
 Event word
 ----------
@@ -329,7 +329,7 @@ Sustained rates and latency
      - value
      - conditions
    * - hit latency
-     - at most 9 edges
+     - 7 edges, at most 9
      - a hit without contention: counted from the edge that accepts the command to the first edge at which its response is valid on rsp0, with ``rsp0_ready`` high
    * - peak throughput
      - 2 atomics per cycle
@@ -340,6 +340,8 @@ Sustained rates and latency
    * - counter updates
      - 2 per edge
      - events and completions to distinct counters
+
+Counters with even numbers share one register file and counters with odd numbers the other. An event and two completions per edge to three counters of one file are sustained. More busy counters in one file, or posts spread over many other counters while a list drains, run slower. For example, 6,000 updates spread over seven counters of one file took 3,203 cycles. These figures are measured and are not guaranteed.
 
 The bank of a word is ``address[4:3]``. The cache holds 4 banks of 256 sets of two ways, with set ``address[12:5]``, so 2,048 words in all.
 
@@ -360,7 +362,7 @@ The ring node sits on a daisy chain of 8-bit links clocked by ``ring_clk``. A by
    * - 2 to 5
      - data, least significant byte first; ignored in a read request
 
-The node passes every byte to ``ring_out_*`` one ``ring_clk`` edge after it arrives. It changes only request frames with a hop count of zero, which are addressed to it. It answers such a frame in place: the outgoing frame has the response kind, hop count zero, the same register number and, for a read, the register's value, or, for a write, the data written. A request frame with a non-zero hop count leaves with its hop count one lower. Response frames pass unchanged.
+The node passes every byte to ``ring_out_*`` one ``ring_clk`` edge after it arrives. It changes only request frames with a hop count of zero, which are addressed to it. It answers such a frame in place: the outgoing frame has the response kind, hop count zero, the same register number and, for a read, the register's value, or, for a write, the four data bytes exactly as received. A write response echoes the data even for a read-only or unknown register and for the unused bits of CONTROL. A request frame with a non-zero hop count leaves with its hop count one lower. Response frames pass unchanged.
 
 A write takes effect in the ring node at the last byte of its frame, and reaches the core within 16 ``ring_clk`` edges, unless the core is in reset.
 
@@ -393,7 +395,7 @@ Registers
    * - 3
      - STATUS
      - read
-     - see text
+     - 0x0100_0000
      - bits 9:0 trigger entries in use, bits 21:16 scoreboard entries in use, bit 24 core initializing, bit 25 reset generation
    * - 4
      - EXECUTED
@@ -411,7 +413,7 @@ Registers
      - 0
      - responses with a status other than 0, modulo 2^32
 
-Other register numbers read as zero and ignore writes. STATUS to ERRORS are copies of core state that the core sends across continually. A read returns a copy that is at most 32 ``ring_clk`` edges old, so read them after the traffic that you want to see has stopped for that long. While the core is in reset, they hold their last values and bit 24 reads one.
+Other register numbers read as zero and ignore writes. STATUS to ERRORS are copies of core state that the core sends across continually. A read returns a copy that is at most 32 ``ring_clk`` edges old, so read them after the traffic that you want to see has stopped for that long. While the core is in reset, they hold their last values and bit 24 reads one. After a ring reset they read their reset values until the next copy arrives, a few ``ring_clk`` edges later.
 
 Resets
 ------
@@ -420,7 +422,7 @@ Each clock domain has its own active-low reset. The block samples each reset pin
 
 A core reset clears every core register: the cache, the scoreboard, the trigger table, the counters and the status counts. Words that the cache held modified are lost, and writebacks not yet accepted by the host are withdrawn (``north_req_valid`` falls). After the pin rises, the core clears its tag and counter memories in 256 edges and takes a full copy of the configuration from the ring node. Until both are done, ``cmd_ready``, ``event_ready`` and ``north_fill_ready`` stay low and STATUS bit 24 reads one. Then the core drops every fill of a request made before the reset, as `North port`_ says, and continues. Each core reset inverts the reset generation (STATUS bit 25). The ring node and its registers are not affected.
 
-A ring reset returns the ring node and CONTROL and SCRATCH to their reset values, and discards any partly received frame. Bytes that arrive during it are dropped, and ``ring_out_valid`` is low. The core keeps running, takes the reset values of CONTROL as soon as the ring node leaves reset, and keeps all its other state.
+A ring reset returns the ring node and CONTROL and SCRATCH to their reset values, and discards any partly received frame. Bytes that arrive during it are dropped, and ``ring_out_valid`` is low. Frames carry no start marker, so the node takes the first byte after the reset as byte 0 of a frame. If the upstream sender continues a frame that the reset cut, the node takes the remaining bytes as the start of a new frame and misframes every frame after it. The upstream sender must therefore restart with a whole frame after a ring reset. The core keeps running, takes the reset values of CONTROL as soon as the ring node leaves reset, and keeps all its other state.
 
 Configuration and status never depend on how many transfers came before a reset, because the ring node sends the whole configuration to the core continually, and the core sends its status back the same way.
 

@@ -1,9 +1,9 @@
 Lynden-TAE specification
 ========================
 
-Lynden-TAE is the triggered atomic executor of a 400G network adapter. It executes 64-bit atomics on host memory words for one network port, so the adapter carries two copies. It is one flat ASAP7 block, top module ``lynden_tae``, with 18 kit SRAM macros and about 50,000 standard cells, clocked at 850 MHz (1.176 ns) at the SS corner (0.63 V, 100 C).
+Lynden-TAE is the triggered atomic executor of a 400G network adapter. It executes 64-bit atomics on host memory words for one network port, so the adapter carries two copies. It is one flat ASAP7 block, top module ``lynden_tae``, with 18 kit SRAM macros and about 100,000 standard cells (96,789 at the first synthesis, against the plan's estimate of 50,000), clocked at 850 MHz (1.176 ns) at the SS corner (0.63 V, 100 C).
 
-Everything that can be seen at the ports and registers is in the interface specification (Lynden-TAE interface). This page gives the implementation plan: the units, the pipeline, the memories, the clocks and resets, the floorplan and the budgets that follow from them.
+Everything that can be seen at the ports and registers is in the interface specification (Lynden-TAE interface). This page describes the implementation as built: the units, the pipeline, the memories, the clocks and resets, the floorplan and the budgets that follow from them.
 
 Units
 -----
@@ -18,28 +18,28 @@ Commands enter at the west edge and responses leave at the east edge, and the un
      - job
    * - ingress
      - ``tae_ingress``
-     - 2-entry skid buffer on the command port, checks, split into execute-now, post and error
+     - head register and skid register on the command port, checks, split into execute-now, post and error
    * - event unit
      - ``tae_event``
      - 2-entry skid buffer on the event port, feeds the counter unit
    * - trigger manager
      - ``tae_trigger``
-     - 512 posted entries in per-counter linked lists, next pointers and free bitmap in flops, release engine
+     - 512 posted entries, next pointers and free bitmap in flops, descriptor and operand banks, walker and release queue
    * - counter unit
-     - ``tae_counter``
-     - 256 counters with list pointers in two register files, merge buffer, threshold check
+     - ``tae_counter``, ``tae_counter_bank``
+     - 256 counters with list head and tail in two register files, merge buffers, threshold distance, walk slots
    * - hazard scoreboard
      - ``tae_scoreboard``
-     - ``SB_DEPTH`` in-flight word addresses, same-word serialization, miss entries, issue to both lanes
+     - ``SB_DEPTH`` in-flight word addresses, same-word ordering, miss and replay entries, issue to both lanes
    * - cache
      - ``tae_cache``
-     - four banks of two ways, tag lookup, per-macro write buffers, victim choice, fill and writeback engine
+     - four banks of two ways, tag lookup and tag write queues, per-macro write buffers, victim choice, miss queue, fill and writeback engine
    * - ALU lane (two)
      - ``tae_lane``
      - 64-bit read-modify-write, forwarding for same-word chains
    * - response unit
      - ``tae_response``
-     - two 96-bit response streams with FIFOs, completion increments back to the counter unit
+     - two 96-bit response streams with FIFOs, error queue, completion increments back to the counter unit
    * - register ring node
      - ``tae_ring``
      - ring protocol, configuration and status registers, crossings to the core
@@ -47,7 +47,7 @@ Commands enter at the west edge and responses leave at the east edge, and the un
      - ``tae_sram_256x128``, ``tae_sram_256x64``, ``tae_regfile_128x64``, ``tae_clock_gate``, ``tae_clock_mux``, ``tae_sync``
      - kit macros, ICG cell, clock select and synchronizers
 
-``SB_DEPTH`` sets the number of in-flight atomics and outstanding misses, not the peak rate. The architecture accepts 16 to 48.
+``SB_DEPTH`` sets the number of in-flight atomics and outstanding misses, not the peak rate. The architecture accepts 16 to 48, and the block is built with 16.
 
 Every signal that passes from one unit to another leaves a flop, because units lie up to 300 um apart. Handshakes between units are valid/ready with the ready driven by a flop, so a receiver offers ready only while it can take whatever may still arrive.
 
@@ -76,19 +76,19 @@ Memories
      - ``ctr_rf[0:1]``
      - fakeregfile_128x64 (1R1W)
      - 128 x 64
-     - count (32), head (9), tail (9), list valid, threshold distance (13); even and odd counters
+     - count (32), head (9), tail (9), list valid, distance bound (12), exact flag
    * - cache tags
      - ``tag_sram[0:3]``
      - fakeram_256x128
      - 256 x 128
-     - per set: two ways of valid, pending and tag (35); replacement bit
+     - per set, two ways of valid, pending and tag (35), and the victim bit
    * - cache data
      - ``data_sram[0:3][0:1]``
      - fakeram_256x64
      - 256 x 64
      - bank b, way w
 
-Trigger entry i uses row i[7:0] of descriptor and operand bank i[8]. The cache holds 64-bit words with bank ``addr[4:3]``, set ``addr[12:5]`` and tag ``addr[47:13]``. A fill or writeback moves one word.
+Trigger entry i uses row i[7:0] of descriptor and operand bank i[8]. Counter c uses row c[7:1] of register file c[0]. The cache holds 64-bit words with bank ``addr[4:3]``, set ``addr[12:5]`` and tag ``addr[47:13]``. A fill or writeback moves one word.
 
 All macros are single-ported except the register files, and none is written with a mask, so every write replaces a whole row. The next pointers of the trigger lists (512 x 9 bits) and the free bitmap are kept in flops, so a post writes one descriptor row and one operand row, and a release reads one of each.
 
@@ -106,55 +106,212 @@ A hit without contention, counted in core clock edges from the edge that accepts
      - stage
      - where
    * - 0
-     - command captured in the ingress skid buffer
+     - command captured in the ingress head register
      - west edge
    * - 1
-     - decoded, moved to the spine, compared against every scoreboard entry (match vector registered)
-     - spine, west half
+     - taken into a lane A input slot and matched against the youngest scoreboard entry of its word
+     - scoreboard, spine centre
    * - 2
-     - issue: bypass compare against every atomic issued by either lane at the previous edge and by the other lane at this edge, entry allocated; tag row read
-     - scoreboard, then tag macro
+     - issue register loaded and entry allocated
+     - scoreboard
    * - 3
-     - tag compare; the hit way's data macro is read
-     - lane, data macro
+     - tag row read
+     - tag macro
    * - 4
-     - old value registered in the lane
-     - lane
+     - tag compare and outcome registered, hit way's data macro read
+     - cache, data macro
    * - 5
-     - ALU result registered and queued for the hit way's write buffer; result sent to the response unit
+     - old value registered in the lane as the result
      - lane
    * - 6
-     - response moved east
-     - spine, east half
+     - result enters the stream FIFO, its completion goes to the counter unit, new value registered in the lane
+     - response unit, lane
    * - 7
-     - response register drives the stream
-     - east edge
+     - response register drives rsp0, new value enters the hit way's write buffer
+     - east edge, cache
 
-The limit is 9 edges, so two wire or repair stages can still be added without breaking it. The scoreboard's stall is registered, and the producers (ingress and release engine) absorb it in their skid buffers, so no combinational path runs from the scoreboard to a port or to the descriptor reader.
+The hit latency is therefore 7 edges. The interface allows 9 (Lynden-TAE interface, section "Sustained rates and latency"), so two wire or repair stages can still be added. A released atomic enters at edge 1 through lane B's input slots and leaves on rsp1.
 
-Each atomic reads one tag row and one data macro, and later writes that data macro. Reads always win a macro's port. Each data macro has a small write buffer, whose writes retire at edges with no read and are forwarded to a read of the same row, and the scoreboard stops issuing to a bank whose buffer is full. The eight data macros give four atomics per cycle of port capacity against the two needed, so the peak of two atomics per cycle holds when the incoming and the released atomic of each cycle go to different banks and hit. Lane A carries incoming atomics and lane B released ones and replays after fills, and either lane reaches any bank through a read multiplexer in the lane. Replays have priority over new releases, so misses always drain.
+Each atomic reads one tag row and one data macro, and later writes that data macro through its write buffer. The eight data macros give four atomics per cycle of port capacity against the two needed, so the peak of two atomics per cycle holds when the incoming and the released atomic of each cycle go to different banks and hit. Lane A carries incoming atomics, and lane B carries released ones and replays. Either lane reaches any bank through a read multiplexer in the lane.
 
-A second atomic to one word waits in the scoreboard until the first has its result, then takes the forwarded value without reading the data macro, and only queues its write. A chain to one word therefore issues every two cycles. An atomic whose word has a fill outstanding is parked in a scoreboard entry behind the miss, and the ingress keeps flowing. The ingress stops only when the scoreboard is full or a response FIFO or the completion queue cannot take another entry. A post that finds the trigger table full never stops it: the post is answered with an error.
+A chain of atomics to one word issues every two cycles, as `Scoreboard`_ describes. An atomic whose word has a fill outstanding is parked in a scoreboard entry behind the miss, and the ingress keeps flowing. The ingress stops only when the channel that its head command needs is full, which is lane A's input slots, the post path (see `Trigger manager and counter unit`_) or the error queue. A post that finds the trigger table full is answered with an error and never waits for a free entry.
 
-A descriptor or operand bank takes one access per edge. Releases have priority, and the free bitmap picks the new entry from the bank that the release engine is not reading where it can, and puts successive entries of one list in alternate banks where it can. When a release empties a list at the same edge as a post appends to it, the posted entry becomes the head.
+Scoreboard
+----------
 
-The counter unit takes one event, two completions and the list updates of one post and one release per edge. A merge buffer of recently updated counters in flops combines updates to one counter, and each register file retires one update per edge. Updates to distinct counters are therefore sustained at two per edge.
+Lane A allocates the even entries and lane B the odd ones, so each entry is written from one lane only and each lane parks at most ``SB_DEPTH``/2 atomics. Each lane has two input slots, and its ready (``exec_ready``, ``rel_ready``) is registered high when at most one slot is full after the edge. The ingress and the release queue absorb a low ready, so no combinational path runs from the scoreboard to a port or to the descriptor reader. An entry is freed when its hit is reported, three edges after issue.
 
-The head's threshold lives in the descriptor macro, so checking it costs a read. To keep these reads rare, each counter row also holds a lower bound on the distance from the count to the head's threshold (12 bits) and a flag that says whether the bound is exact. An update whose increment is below the bound only lowers it. An increment that reaches an exact bound makes the head due. One that reaches an inexact bound reads the descriptor and recomputes the bound. A new head always reads its descriptor.
+An atomic is matched against the entries when it enters an input slot. The youngest entry of each word carries a tail bit, and the new atomic takes that entry as its predecessor, so it always follows the youngest atomic of its word. An entry allocated at the previous edge by either lane, the atomic's own lane included, is folded in through a registered fresh flag. When both lanes bring the same word at one edge, lane A's atomic goes first, and lane B's waits one edge and then follows it.
+
+Each bank takes one issue per edge. Lane A wins a bank conflict, but after lane B has lost one, lane A holds for one edge so that lane B cannot starve. How an atomic issues depends on its predecessor:
+
+.. list-table::
+   :header-rows: 1
+
+   * - predecessor
+     - the atomic
+   * - none
+     - issues as a lookup
+   * - issued at the previous edge
+     - waits one edge
+   * - issued two edges earlier
+     - issues as a chain, skips the data read and takes the predecessor's new-value register from either lane
+   * - issued three or more edges earlier
+     - issues as a lookup, and its data read is forwarded from the write buffer
+   * - parked
+     - parks in a new entry behind it
+
+A dependent atomic may issue before its predecessor's lookup result is known. The cache keeps the latest lookup result of each entry, and a dependent whose predecessor did not hit parks.
+
+The cache reports one outcome per lookup, two edges after issue.
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - cause
+     - the entry then
+   * - HIT
+     - the word is valid in a way, or a replay finds its own filled way
+     - executes and is freed
+   * - MISS
+     - a way was reserved for the word
+     - waits for its fill and replays
+   * - WAIT
+     - both ways are pending, or the miss queue is full
+     - waits for a wake pulse (a fill completes or the miss queue pops) and replays
+   * - RETRY
+     - the word is pending for another miss, or the victim is held by an atomic in flight
+     - replays
+   * - PARK
+     - a dependent atomic whose predecessor did not hit or whose word is not valid
+     - waits until its predecessor issues again or is freed, and replays
+
+Replays share one replay slot, loaded round robin from the entries that are ready to replay. They issue on lane B ahead of new releases, so misses always drain, and a release issues at an edge at which the replay cannot.
+
+Cache
+-----
+
+Each tag row holds both ways of a set:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 36
+     - way 0 valid
+   * - 35
+     - way 0 pending
+   * - 34:0
+     - way 0 tag
+   * - 73
+     - way 1 valid
+   * - 72
+     - way 1 pending
+   * - 71:37
+     - way 1 tag
+   * - 74
+     - victim way (replacement bit)
+   * - 127:75
+     - zero
+
+After a core reset the cache walks the 256 rows of all four tag macros in parallel. Each row is written with valid, pending and tag zero and the victim bit equal to bit 0 of the set, so the words of consecutive sets take alternate ways and share the load of a bank's two data macros.
+
+A miss that reserves a way writes pending 1, valid 0 and the new tag into it, and points the victim bit at the other way. The fill is completed by the replayed atomic's own lookup, which finds its way pending with its tag and writes valid 1 and pending 0. Tag rows are written at no other time.
+
+Reads win a tag macro's port, so a tag write can wait. A tag write is held for one edge in a stage register and then enters a four-entry queue per bank, which merges writes to the same set. A lookup takes its row from the staged write of its set if there is one, else from the queue, else from the macro. A new tag write is built from that merged row. A queued write lands at an edge with no tag read of its bank.
+
+The victim is the way named by the victim bit, unless that way is pending or held, and then the other way. A hit holds its way from its tag compare until its result has entered the write buffer. When neither way can be taken, the lookup gives RETRY if a way is held and WAIT otherwise.
+
+Each data macro has a write buffer of four entries, which merges writes to the same row. A lookup whose row is buffered, or is being pushed at that edge, takes the newest value from the buffer and skips the macro read. A data macro's port serves a lane read first. The writeback read comes next, but only when no write to its row waits and at most one write waits in all. Otherwise the oldest buffered write retires.
+
+The stop of a bank is registered. A bank stops taking issues when its write buffer could overflow with the results already in the pipeline, when its tag queue is near full, or when its head tag write, its writeback read or its fill push has waited four edges. Every waiting write therefore lands.
 
 Cache misses and the north port
 -------------------------------
 
-A miss parks its atomic in its scoreboard entry, marks the victim way pending in the tag macro, and sends a writeback (if the victim is valid) and then a fill request, each tagged with the entry number and the core's reset generation. Every fill is made for an atomic that writes, so a valid word is always taken as modified and there is no dirty bit. The victim is the way named by the set's replacement bit, unless an atomic in flight still holds that way, in which case the other way is taken or the miss waits. The writeback reads the victim after the last buffered write to it. Fills may return in any order. The host serves requests in the order it receives them, so a fill always sees an earlier writeback of the same word. A second miss to a set whose two ways are both pending waits in its entry.
+A miss parks its atomic in its scoreboard entry and marks the victim way pending. The reservation is registered for one edge and then enters a four-entry miss queue, in lookup order and lane A first within one edge. Lane A may reserve while at most three places are in use and lane B while at most two, so two reservations at one edge still fit. The MISSES register counts reservations, which equal fill reads.
 
-Tag rows are written only when a miss reserves a way and when its fill completes. Reads win the tag macro's port, so a tag write can wait. Every waiting tag write is forwarded to each lookup of its set, including lookups already issued behind it, and the scoreboard stops issuing to a bank once its tag write has waited four edges, so the write always lands.
+The north engine serves the miss queue serially, one miss at a time. For a valid victim it reads the victim way by the port rules above and sends the writeback, and then it sends the fill read. Requests therefore leave in the order in which the misses reserved their ways, each miss with its writeback before its fill read. Every fill is made for an atomic that writes, so a valid word is always taken as modified and there is no dirty bit. A miss takes about 4 to 6 edges with the host ready.
 
-Across core resets the cache keeps a count of fill reads that the host has accepted and not yet answered. Only a power-on reset (a core reset during which the ring reset is also low) clears it. After a core reset no new request is sent until that count is zero, and every fill that arrives meanwhile is accepted and dropped. A stale fill can therefore never be taken for a new request, however many resets come in a row.
+Fills enter a two-entry queue and then a stage register, and ``north_fill_ready`` is registered high while at most one fill is queued after the edge. The staged fill is pushed into its way's write buffer at an edge at which that buffer is empty and no result is pushed, and its scoreboard entry is then released for the replay.
+
+Across core resets the cache keeps a 7-bit count of fill reads that the host has accepted and not yet answered. Only a power-on reset (a core reset during which the ring reset is also low) clears it. After a core reset no new request is sent until that count is zero. A fill is kept only if the old fills have drained and its id bit 6 equals the generation, and every other fill is accepted and dropped. A stale fill can therefore never be taken for a new request, however many resets come in a row. The generation inverts at the first edge of each core reset and is cleared by a power-on reset.
+
+Trigger manager and counter unit
+--------------------------------
+
+The counter unit owns the count, list head, tail and list-valid bit of every counter. The trigger manager owns the next pointers, the free bitmap and the descriptor and operand banks.
+
+When a counter's head may be due, the counter unit dispatches it to the walker in one of four walk slots, alternating between the register files, and streams that counter's live count to the slot until the walk is done. The walker reads the head's descriptor and operand rows, compares the threshold with the live count, and releases every due head of the list in order, one per edge, into a release queue of four that feeds lane B. When a head is known to be due and its successor lies in the other bank, both are read at one edge. The walk stops at the first head that is not due or at the end of the list, and reports the new head and its threshold, or an empty list.
+
+A post can race with a release of its counter's last entry. When a walk reports the list empty, the counter unit checks the tail. If the tail is the released entry, the list becomes empty, and a post at that edge becomes the head. Otherwise the tail was appended while the walk ran, so it becomes the new head. A link to an entry that has already been released is dropped.
+
+Each register file has a merge buffer of five full rows in flops, so ten in all. Updates to a row in the buffer are applied in flops, and a row is written back when it is evicted. Each file reads one new row and writes back one per edge. Walks hold at most two rows per file, which leaves three for an event and two completions. A row evicted while its head still needs a visit is marked in a 128-bit pending vector of its file and is brought back later. Completions commute, so they may be applied out of arrival order. The completion queue holds 8, and ``cpl_stop`` rises when more than 2 completions are queued after an edge.
+
+The head's threshold lives in the descriptor macro, so checking it costs a read. To keep these reads rare, each counter row holds a 12-bit lower bound on the distance from the count to the head's threshold and a flag that says whether the bound is exact. The bound is the threshold minus the count when that is below 4096, and it is then exact. Otherwise it is 4095 and inexact. An increment below the bound only lowers it. One that reaches it makes the walker read the head and compare it with the live count, and if the head is not due, the bound is recomputed. A walk reports its new head's threshold, and a post to an empty list brings its own, so neither needs another read.
+
+A post waits in the trigger manager's skid buffer when:
+
+- the walker reads the post's bank at that edge and the other bank is read too or has no free entry,
+- the counter unit has not yet taken the previous post's append,
+- no free entry is ready, because an entry freed by a release reaches its bank's next-free register one edge later,
+- the table is full and the table-full answer register still holds the previous answer.
+
+A post is rejected when the entry count reads 512. An entry freed at edge k can be reused from edge k + 2. If only one bank has a free entry, the post takes it. Otherwise the post avoids the bank that the walker may read next, and failing that takes the bank opposite the last post to the same counter, so successive entries of a list alternate between banks.
+
+With the counter's row in the merge buffer, an exact bound and the walker idle, a released atomic enters lane B's input slots at the sixth edge after its event is accepted at the event port. A row that must first be read from the register file adds two edges. A post to an empty list whose threshold is already met is released about 8 edges after the command is accepted. One list drains at one release per cycle (512 releases in 512 cycles at one event per edge), and releases spread over 256 lists run at 1.0 per cycle.
+
+While the release enable of CONTROL is clear, the walker reads no new rows. A read already issued still releases its due entries.
+
+After a core reset both register files are cleared in parallel in 128 edges. The trigger manager is ready once each bank has picked its first free entry.
+
+Response unit
+-------------
+
+A result that the lanes register at edge k enters its stream FIFO at k + 1 and is valid at the port at k + 2 at best. The extra edge lets its completion reach the counter unit before the response appears. A FIFO takes up to two results per edge, because a replay of an incoming atomic on lane B also goes to rsp0.
+
+Each stream has a FIFO of 24 entries ahead of its output register. Its stop to the scoreboard is high when the FIFO holds more than 10 entries after an edge, which leaves room for the 2 results that can arrive at the next edge and the 12 that the pipeline may still deliver. The stop has no hysteresis.
+
+The FIFO clears its slots in order, and a slot reaches the output register only after its completion has gone out. Completion lane 0 carries the completions of stream 0 and lane 1 those of stream 1, at most one per edge each. The completion enable of CONTROL is sampled when a result arrives. EXECUTED counts results when they arrive, and ERRORS counts errors when the error queue takes them.
+
+Errors wait in a queue of four entries shared by the ingress error channel and the table-full channel. When results and errors both wait for rsp0, they take turns.
+
+Register ring node
+------------------
+
+The ring node meets the limits of the interface (Lynden-TAE interface, section "Register ring") with these figures as built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - timing as built
+   * - read value captured
+     - at the edge that takes byte 1, so the four data bytes come from one snapshot
+   * - CONTROL reaches the core
+     - about 4 ``ring_clk`` edges after the write, at most 6 measured
+   * - status copy age
+     - at most 5 ``ring_clk`` edges
+   * - first configuration after a core reset
+     - within about 4 ``ring_clk`` edges after the core leaves reset
+
+Configuration crosses into the core, and status back to the ring node, as held data qualified by a synchronized toggle, in a loop that never stops. The sender loads new held data and inverts its request whenever the synchronized acknowledge equals the request. The receiver takes the held data whenever the synchronized request differs from its acknowledge, which then follows the request. Four rules keep the loop turning across resets:
+
+- The sender's own reset clears its request toggle and leaves the held data in place, so a copy already on its way is still taken whole.
+- The sender reloads held data only when the acknowledge has come back, never during its reset.
+- The acknowledge follows the synchronized request even while the receiver is in reset, and is never reset.
+- The receiver takes the data only while it is out of reset.
+
+A reset of either side alone therefore leaves the toggles equal or unequal, both cases resume the loop, and neither side needs to know how many transfers came before.
+
+During a core reset the status sender stops, so the ring node keeps its last copy, the old generation bit included. The node sees the core reset through a synchronizer and holds STATUS bit 24 at one until a copy from the restarted core arrives with initializing clear. A ring reset returns the copy to its reset value until the next copy arrives.
 
 Clocks, resets and modes
 ------------------------
 
-``core_clk`` (1.176 ns) drives all logic except the ring node, which runs on ``ring_clk`` (10 ns). The two are asynchronous. Configuration crosses into the core as held data qualified by a synchronized toggle, in a loop that never stops: the ring side loads new held data and inverts its request whenever the synchronized acknowledge equals the request, and the core side captures the held data whenever the synchronized request differs from its acknowledge, then copies it. Status crosses back the same way. A reset of either side alone leaves the toggles unequal or equal, and both cases resume the loop, so neither side needs to know how many transfers came before.
+``core_clk`` (1.176 ns) drives all logic except the ring node, which runs on ``ring_clk`` (10 ns). The two are asynchronous, and configuration and status cross between them as `Register ring node`_ describes.
 
 Each domain has its own active-low reset pin. The pin is sampled by a two-flop synchronizer on both edges of the reset, and that registered signal both resets the domain's logic (synchronously) and gates its ready outputs. A reset that falls close to a clock edge therefore reaches every flop of the domain at the same edge, and no ready output changes inside the neighbour's setup window.
 
@@ -199,7 +356,7 @@ The 84 um tall macros fit only one deep in 156 um, so the macros stand in two ro
    * - south-west
      - counter register files, counter unit, ring node, clock and reset entry
    * - west end
-     - ingress, event unit, trigger release engine
+     - ingress, event unit, trigger walker
    * - spine centre
      - scoreboard
    * - spine east, between tags and data
@@ -242,3 +399,57 @@ At SS the period is 1,176 ps. Setup uncertainty (35 ps) and the 5% late derate l
 Port budgets count from the mean clock arrival at the registers, so insertion delay is not charged to them. After the 35 ps uncertainty they leave 611 ps inside the block at the west edge, 551 ps at the east edge and 501 ps at the north edge, before the derate, so port registers sit at their pins.
 
 Placed timing at SS, with scan flops, clock gates, OCV and uncertainty in, must come within 5% of the period (59 ps) before the first routing, and long paths are fixed in the RTL. Hold is checked at FF with 10 ps uncertainty. LVT cells are free, and SLVT cells are held to 25% of all cells.
+
+Model checking
+--------------
+
+Two Murphi models check the ordering rules of the scoreboard, the cache and the north port by exhaustive search. You run both with ``make model``, which fails on an error, on a cover property that is not reached, or on a run longer than 300 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - scope
+     - size
+     - states
+     - run time
+   * - ``north_port``
+     - messages of the fill and writeback port, core resets
+     - 3 entries, 2 ways, 3 words, host queue of 2, up to 2 core resets
+     - 13,230
+     - about 1 s
+   * - ``pipeline``
+     - scoreboard and cache pipeline edge by edge, both lanes
+     - 2 lanes, 1 bank, 1 set, 2 ways, 3 words, 2 entries, write buffers of 2
+     - 381,669
+     - 20 to 25 s
+
+Both models check that every atomic reads the latest value of its own word, that a word is in at most one way, and that every pending way belongs to a miss. The north port model also checks that its count of outstanding fills matches the reads that the host holds, and that every request drains. The pipeline model also checks that an atomic never overtakes an older atomic of its word in its lane, that two atomics of one word never execute at one edge, that a writeback carries its own word, that no write buffer overflows, and that the pipeline drains within 40 edges once input stops.
+
+The pipeline model has one bank and one set, no core reset and no response streams. Its four-edge tag-write limit never triggers, and it does not check starvation under sustained traffic. It reduces the north port to a writeback that lands at once and fills that return at any later time. The north port model executes hits at once, updates tag rows atomically and covers at most two resets.
+
+The models forced or confirmed the rules below. For each rule that a model found broken, Model counterexamples gives the failing case as a bench test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - section
+   * - the fresh-flag bypass covers the atomic's own lane
+     - `Scoreboard`_
+   * - lane A first when both lanes bring one word at one edge
+     - `Scoreboard`_
+   * - a new atomic follows the youngest atomic of its word
+     - `Scoreboard`_
+   * - a hit holds its way until its result is in the write buffer
+     - `Cache`_
+   * - data and writeback reads take the newest buffered write
+     - `Cache`_
+   * - tag writes built from the merged row, which every lookup of the set sees
+     - `Cache`_
+   * - a post to a full table is answered with an error and never waits for an entry
+     - `Pipeline and latency`_
+   * - north requests in reservation order, writeback before fill read
+     - `Cache misses and the north port`_
+   * - outstanding fill count kept through core resets, since the generation bit alone fails after two resets
+     - `Cache misses and the north port`_
