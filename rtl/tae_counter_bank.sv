@@ -615,15 +615,29 @@ module tae_counter_bank #(
   end
 
   // Restore a pending row once the bank has no visit of its own waiting
+  logic [7:0]      pending_group_any;
+  logic [7:0][3:0] pending_group_first;
+  logic [2:0]      pending_group_pick;
+
+  // Search in eight groups of sixteen, so the search is a tree
   always_comb begin
-    restore_pick_valid = 1'b0;
-    restore_pick       = '0;
-    for (int r = 127; r >= 0; r--) begin
-      if (pending[r]) begin
-        restore_pick_valid = 1'b1;
-        restore_pick       = 7'(r);
+    for (int g = 0; g < 8; g++) begin
+      pending_group_any[g]   = |pending[g*16 +: 16];
+      pending_group_first[g] = '0;
+      for (int i = 15; i >= 0; i--) begin
+        if (pending[g*16 + i]) begin
+          pending_group_first[g] = 4'(i);
+        end
       end
     end
+    pending_group_pick = '0;
+    for (int g = 7; g >= 0; g--) begin
+      if (pending_group_any[g]) begin
+        pending_group_pick = 3'(g);
+      end
+    end
+    restore_pick_valid = |pending_group_any;
+    restore_pick       = {pending_group_pick, pending_group_first[pending_group_pick]};
   end
 
   assign restore_load = enable & !restore_valid & restore_pick_valid & !(|visit_ready);
