@@ -73,6 +73,20 @@ module tae_scoreboard
 
   typedef logic [SB_DEPTH-1:0] vector_t;
 
+  // Register the response streams' stop, which crosses from the east edge.
+  // The streams keep room for twelve more results, so one more edge of stop
+  // latency is safe.
+  logic [1:0] rsp_stop_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rsp_stop_q <= '0;
+    end
+    else begin
+      rsp_stop_q <= rsp_stop;
+    end
+  end
+
   // Entry table
   entry_state_t state      [SB_DEPTH];
   logic         tail       [SB_DEPTH];
@@ -207,7 +221,7 @@ module tae_scoreboard
     replay_chain = (replay_pred_vector & chain_vector) != '0;
     replay_peer = (replay_pred_vector & lane_vector) == '0;
     replay_unstage = replay_valid && (replay_pred_vector & parked_vector) != '0;
-    replay_go = replay_valid && cache_init_done && !bank_stop[replay_bank] && !rsp_stop[replay_source]
+    replay_go = replay_valid && cache_init_done && !bank_stop[replay_bank] && !rsp_stop_q[replay_source]
              && (replay_pred_vector & (young_vector | parked_vector)) == '0;
   end
 
@@ -253,7 +267,7 @@ module tae_scoreboard
   vector_t b_alloc_vector;
 
   always_comb begin
-    a_issue = head_go[0] && cache_init_done && !bank_stop[head_bank[0]] && !rsp_stop[0]
+    a_issue = head_go[0] && cache_init_done && !bank_stop[head_bank[0]] && !rsp_stop_q[0]
            && !lane_b_starved && free_a;
     a_park = head_park[0] && free_a;
     a_alloc = a_issue || a_park;
@@ -265,7 +279,7 @@ module tae_scoreboard
     replay_conflict = a_issue && head_bank[0] == replay_bank;
     b_replay = replay_go && !replay_conflict;
 
-    b_want = head_go[1] && cache_init_done && !bank_stop[head_bank[1]] && !rsp_stop[1]
+    b_want = head_go[1] && cache_init_done && !bank_stop[head_bank[1]] && !rsp_stop_q[1]
           && free_b && b_word_clear;
     release_conflict = a_issue && head_bank[0] == head_bank[1];
     b_release = !b_replay && b_want && !release_conflict;
