@@ -53,7 +53,7 @@ KIT_SETTINGS := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(LIBS_SS) $(MACRO_LIBS) 
 LAYOUT_INPUTS := $(FLOW_MK_DIR)/common.tcl $(FLOW_MK_DIR)/settings.tcl
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place check-floorplan check-floorplan-selftest eqcheck flow-clean FORCE
+.PHONY: synth floorplan place check-floorplan check-floorplan-selftest eqcheck picture flow-clean FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOW_DIR)/5_pdn.odb
@@ -144,3 +144,10 @@ flow-clean:
 	rm -rf $(FLOW_DIR)
 
 FORCE:
+
+# Layout picture for the documents, drawn by OpenROAD from the placed DEF
+PICTURE_FILE ?= $(REPO_ROOT)/doc/images/placed.png
+picture: $(FLOW_DIR)/9_place.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/9_place.def PICTURE_FILE=$(PICTURE_FILE) \
+	    PICTURE_RESOLUTION=0.5 openroad -exit -no_splash $(FLOW_MK_DIR)/picture.tcl > $(LOG_DIR)/picture.log 2>&1
+	@echo "picture: $(PICTURE_FILE)"
