@@ -108,6 +108,19 @@ module lynden_tae
 
   assign initializing = !port_enable;
 
+  // Close every handshake from the edge at which the synchronized reset rises.
+  // The units clear their flops one edge later, so without this a ready or
+  // valid flop would still complete a transfer at the reset edge itself.
+  logic ports_open;
+  logic north_req_valid_unit;
+  logic rsp0_valid_unit;
+  logic rsp1_valid_unit;
+
+  assign ports_open      = port_enable && !rst;
+  assign north_req_valid = north_req_valid_unit && !rst;
+  assign rsp0_valid      = rsp0_valid_unit && !rst;
+  assign rsp1_valid      = rsp1_valid_unit && !rst;
+
   // Ingress and event unit
   logic    exec_valid;
   atomic_t exec_atomic;
@@ -129,7 +142,7 @@ module lynden_tae
     .clk            (clk),
     .rst            (rst),
     .scan_en        (scan_en),
-    .port_enable    (port_enable),
+    .port_enable    (ports_open),
     .cmd_valid      (cmd_valid),
     .cmd_ready      (cmd_ready),
     .cmd_data       (cmd_data),
@@ -150,7 +163,7 @@ module lynden_tae
     .clk          (clk),
     .rst          (rst),
     .scan_en      (scan_en),
-    .port_enable  (port_enable),
+    .port_enable  (ports_open),
     .event_valid  (event_valid),
     .event_ready  (event_ready),
     .event_data   (event_data),
@@ -362,7 +375,7 @@ module lynden_tae
     .rst                   (rst),
     .por                   (por),
     .scan_en               (scan_en),
-    .port_enable           (port_enable),
+    .port_enable           (ports_open),
     .issue_a_valid         (issue_a_valid),
     .issue_a_entry         (issue_a_entry),
     .issue_a_addr          (issue_a_atomic.word_addr),
@@ -400,7 +413,7 @@ module lynden_tae
     .fill_done_entry       (fill_done_entry),
     .wake                  (cache_wake),
     .bank_stop             (bank_stop),
-    .north_req_valid       (north_req_valid),
+    .north_req_valid       (north_req_valid_unit),
     .north_req_ready       (north_req_ready),
     .north_req_write       (north_req_write),
     .north_req_addr        (north_req_addr),
@@ -482,10 +495,10 @@ module lynden_tae
     .full_error            (full_error),
     .full_ready            (full_ready),
     .rsp_stop              (rsp_stop),
-    .rsp0_valid            (rsp0_valid),
+    .rsp0_valid            (rsp0_valid_unit),
     .rsp0_ready            (rsp0_ready),
     .rsp0_data             (rsp0_data),
-    .rsp1_valid            (rsp1_valid),
+    .rsp1_valid            (rsp1_valid_unit),
     .rsp1_ready            (rsp1_ready),
     .rsp1_data             (rsp1_data),
     .cpl_valid             (cpl_valid),
