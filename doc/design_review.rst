@@ -1,0 +1,99 @@
+Lynden-TAE design review
+========================
+
+The plan was reviewed before design work against the requirements alone, by working concrete cases through it. Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it. Rows D1 to D12 come from the first review of the plan, rows D13 to D17 from a second reading of it. Every case held for the plan as written, and each fix is in the specification. Test names are bench runs (``+test=NAME``) unless they name a model or a flow step.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - row
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - D1
+     - Two fetch-adds to one word are accepted on lane A at edges c and c+1. The bypass compares only the other lane, so the second reads the word before the first writes it, and one add is lost.
+     - high
+     - The edge-2 bypass compares against every atomic issued by either lane at the previous edge and by the other lane at the same edge.
+     - ``chain`` (same word back to back on each lane and across lanes); the pipeline model
+   * - D2
+     - A dependent atomic waits for the first one's result, but that write owns the bank, so a chain runs every three cycles.
+     - high
+     - A dependent atomic takes the forwarded value, skips the data read and only queues its write.
+     - ``chain``, figure chain_interval_cycles
+   * - D3
+     - Reading both ways and writing one in a single-port bank reaches two atomics per cycle only for a crafted bank order, and the port brings at most one command per cycle, so a long window gives about 1.3.
+     - high
+     - Tags are read first and only the hit way's data macro is read, with a write buffer per macro. Throughput is measured over a 400-cycle burst from 512 preloaded posts, the two atomics of each cycle on different banks.
+     - ``workload``, figure atomics_per_cycle; ``rates`` prints the random-bank rate as information
+   * - D4
+     - A release empties counter 7's list at the edge at which a post appends to it. The post sets the tail to an entry that no head points to, so it is never released.
+     - high
+     - Next pointers are in flops, and the posted entry becomes the head when a release empties the list at the same edge.
+     - ``counters`` (a release that empties a one-entry list raced against a post to it)
+   * - D5
+     - A hit writes way 0 of a set while a miss to another word of that set evicts way 0 with data read before the write, so the writeback loses the hit's result.
+     - high
+     - The scoreboard tracks bank, set and way, a victim held by an atomic in flight is not taken, and the writeback reads the victim after its last buffered write.
+     - ``misses`` (hit and conflicting miss to one set at offsets up to four edges, across lanes and on one lane); the pipeline model
+   * - D6
+     - A count that wraps past its threshold is never seen to reach it by an unsigned compare, and the list stalls.
+     - high
+     - A head is due when (count - threshold) mod 2^32 is below 2^31.
+     - ``counters`` (posts on both sides of the wrap and of the half range)
+   * - D7
+     - A core reset falls with a fill outstanding. A command is still accepted at the reset edge, and after the reset a new miss reuses entry 0, so the old fill is taken as the new word.
+     - high
+     - Ready outputs are gated by the synchronized reset, ids carry a reset generation, and fills from before the reset are dropped.
+     - ``core_reset`` (fills outstanding, a command at the reset edge, a command and a stale fill at the first ready edge)
+   * - D8
+     - After an even number of ring writes the crossing toggle is back at its reset value, so a core reset reloads nothing and the core runs with defaults.
+     - medium
+     - The configuration crosses in a loop that never stops, and the core keeps cmd_ready low until a full copy has arrived.
+     - ``core_reset`` and ``ring_reset``, each after an odd and an even number of ring writes
+   * - D9
+     - All 512 entries are posted on one counter, the 513th post stalls the ingress, and the atomic behind it, whose completion would release the list, never enters.
+     - medium
+     - A post that finds the table full gets an error response on rsp0, and the ingress keeps flowing.
+     - ``counters`` (post to the full table, then the atomic whose completion releases it); ``random`` seed 1 fills the table past its size
+   * - D10
+     - Two misses update one tag row two edges apart, and the second row, built from a copy read before the first write, undoes the first tag change.
+     - high
+     - Tag rows are written only at miss reservation and fill, merged with any tag write of the same set in flight.
+     - ``misses`` (two misses to one set one and two edges apart); the pipeline model
+   * - D11
+     - At two atomics per cycle with completions, the counter unit needs three or four register-file updates per edge against two.
+     - medium
+     - Next pointers in flops, so a post writes one row, and a merge buffer combines updates to one counter. The specification states two updates per edge for distinct counters.
+     - ``workload`` with completions to eight counters; ``rates`` prints the rate for distinct counters as information
+   * - D12
+     - The port budgets left out uncertainty and derate, and the clock pin could not be both at the middle of the south edge and west of the data row.
+     - low
+     - Budgets count from the mean clock arrival, the clock pin is at x about 125 um, and insertion delay is planned at 300 ps or less.
+     - The sdc check of the early sign-off run (``make early``). The clocks check and port skew need a clock tree and are not run yet.
+   * - D13
+     - A miss picks way 0 and queues its pending mark, which waits because reads win the tag port. An atomic to the evicted word then reads the old row, hits way 0, and its update is lost when the fill overwrites the way; under the same traffic the fill's tag write never lands.
+     - high
+     - Every waiting tag write is forwarded to lookups of its set, including lookups already issued, and issue to a bank stops once its tag write has waited four edges.
+     - ``misses`` (a miss whose victim is hit while lane A keeps hitting other sets of the bank); the pipeline model
+   * - D14
+     - The plan both answered a post to a full table with an error and stopped the ingress on it. Stopping deadlocks when the atomic behind the post would release the full list.
+     - high
+     - The ingress never stops for a full table; the post is answered with status 3.
+     - ``counters`` (as D9)
+   * - D15
+     - Two core resets in a row return the generation bit to its old value, so a fill requested before the first reset matches a new request with the same id.
+     - high
+     - The cache counts outstanding fills through core resets and sends no new request until every old fill has been returned and dropped.
+     - ``core_reset`` (two core resets in a row with fills outstanding); the north-port model
+   * - D16
+     - A reset asserted asynchronously reaches synchronously reset flops inside their setup window, so a north request can leave half cleared, and cmd_ready changes inside the neighbour's setup window.
+     - high
+     - Each reset is synchronized on assertion as well as release, and one registered signal resets the domain and gates its ready outputs.
+     - ``core_reset`` (reset while a writeback waits, readies and valids at the reset edge). Metastability itself is not simulated; the fix is structural.
+   * - D17
+     - The head's threshold is only in the descriptor macro, so every update of a counter with a list needs a descriptor read, and with releases that is three reads per edge against two banks.
+     - high
+     - Each counter row keeps a lower bound on the distance to the head's threshold, and the descriptor is read only when the bound is reached or the head changes. Successive entries of a list alternate between banks where possible.
+     - ``random`` and ``workload`` (completions to counters that have lists)
