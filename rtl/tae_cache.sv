@@ -145,11 +145,20 @@ module tae_cache
 
   // Count fill reads still owed by the host
   // The count survives a core reset, so that fills of the old generation are still recognized.
+  // Both neighbours of the count are formed ahead of the host's late handshakes.
+  logic [6:0] outstanding_up;
+  logic [6:0] outstanding_down;
+
+  assign outstanding_up   = outstanding + 7'd1;
+  assign outstanding_down = outstanding - 7'd1;
+
   always_ff @(posedge clk) begin
     if (por) begin
       outstanding <= '0;
-    end else begin
-      outstanding <= outstanding + 7'(fill_request_accept) - 7'(fill_accept);
+    end else if (fill_request_accept && !fill_accept) begin
+      outstanding <= outstanding_up;
+    end else if (fill_accept && !fill_request_accept) begin
+      outstanding <= outstanding_down;
     end
   end
 
@@ -161,8 +170,6 @@ module tae_cache
       drain_done <= 1'b1;
     end
   end
-
-  assign fill_request_accept = north_req_valid && north_req_ready && !north_req_write;
 
   // Lookup pipeline
 
@@ -198,6 +205,17 @@ module tae_cache
   logic        bank_chain     [4];
   logic        bank_fill      [4];
 
+  // Route each issue to its bank
+  logic       bank_select   [4];
+  logic [7:0] bank_set_next [4];
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      bank_select[b]   = issue_valid[1] && issue_addr[1][4:3] == 2'(b);
+      bank_set_next[b] = issue_addr[bank_select[b]][12:5];
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int k = 0; k < LANES; k++) begin
       if (rst) begin
@@ -211,14 +229,14 @@ module tae_cache
     end
     for (int b = 0; b < 4; b++) begin
       logic select_b;
-      select_b = issue_valid[1] && issue_addr[1][4:3] == 2'(b);
+      select_b = bank_select[b];
       if (rst) begin
         bank_valid[b] <= 1'b0;
       end else begin
         bank_valid[b] <= (issue_valid[0] && issue_addr[0][4:3] == 2'(b)) || select_b;
       end
       bank_lane[b]      <= select_b;
-      bank_set[b]       <= issue_addr[select_b][12:5];
+      bank_set[b]       <= bank_set_next[b];
       bank_tag[b]       <= issue_addr[select_b][47:13];
       bank_dependent[b] <= issue_dependent[select_b];
       bank_blocked[b]   <= issue_dependent[select_b] && !issue_pred_hit[select_b];
@@ -246,6 +264,7 @@ module tae_cache
   logic [ROW_WIDTH-1:0] tag_write_row  [4];
   logic                 tag_stage_valid [4];
   logic [7:0]           tag_stage_set  [4];
+  logic                 tag_stage_match [4];
   logic [ROW_WIDTH-1:0] tag_stage_row  [4];
   logic                 tag_read       [4];
   logic                 tag_land       [4];
@@ -326,7 +345,7 @@ module tae_cache
       logic                 queue_room;
 
       // Take the newest row of the set, waiting writes first
-      if (tag_stage_valid[b] && tag_stage_set[b] == bank_set[b]) begin
+      if (tag_stage_valid[b] && tag_stage_match[b]) begin
         row = tag_stage_row[b];
       end else if (tag_queue_hit[b]) begin
         row = tag_queue_row[b];
@@ -446,6 +465,7 @@ module tae_cache
   end
 
   // Hold each bank's tag write for one edge before it joins the queue; lookups see it meanwhile
+  // The staged set is compared with the next lookup's set at this edge already.
   always_ff @(posedge clk) begin
     for (int b = 0; b < 4; b++) begin
       if (rst) begin
@@ -454,6 +474,7 @@ module tae_cache
         tag_stage_valid[b] <= tag_write[b];
       end
       tag_stage_set[b] <= bank_set[b];
+      tag_stage_match[b] <= bank_set[b] == bank_set_next[b];
       tag_stage_row[b] <= tag_write_row[b];
     end
   end
@@ -555,7 +576,7 @@ module tae_cache
       .head_key    (tag_head_set[b]),
       .head_data   (tag_head_row[b]),
       .head_wait   (tag_head_wait[b]),
-      .lookup_key  (bank_set[b]),
+      .lookup_key_next (bank_set_next[b]),
       .lookup_hit  (tag_queue_hit[b]),
       .lookup_data (tag_queue_row[b]),
       .probe_key   (bank_set[b]),
@@ -616,7 +637,7 @@ module tae_cache
         .head_key    (buffer_head_row[b][w]),
         .head_data   (buffer_head_data[b][w]),
         .head_wait   (),
-        .lookup_key  (bank_set[b]),
+        .lookup_key_next (bank_set_next[b]),
         .lookup_hit  (buffer_lookup_hit[b][w]),
         .lookup_data (buffer_lookup_data[b][w]),
         .probe_key   (miss_head_set),
@@ -825,23 +846,76 @@ module tae_cache
         default: engine_state <= ENGINE_IDLE;
       endcase
     end
+  end
 
-    // Load the request word
-    if ((engine_state == ENGINE_IDLE && !miss_head_data.victim_valid)
-        || (engine_state == ENGINE_WRITEBACK && north_req_ready)) begin
-      north_req_write <= 1'b0;
-      north_req_addr  <= {miss_head_data.new_tag, miss_head_data.set, miss_head_data.bank, 3'b000};
-      north_req_data  <= '0;
-      north_req_id    <= {generation, miss_head_data.entry};
-    end else if (engine_state == ENGINE_CAPTURE) begin
-      north_req_write <= 1'b1;
-      north_req_addr  <= {miss_head_data.victim_tag, miss_head_data.set, miss_head_data.bank, 3'b000};
-      north_req_data  <= read_data[{miss_head_data.bank, miss_head_data.way}];
-      north_req_id    <= {generation, miss_head_data.entry};
+  // Select the victim's data macro one edge before the capture
+  // The capture always follows the read of the same miss head, so the select can be registered.
+  logic [7:0] capture_select;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 8; i++) begin
+      capture_select[i] <= {miss_head_bank, miss_head_way} == 3'(i);
     end
   end
 
+  // Form the request words of a fill and of a writeback
+  typedef struct packed {
+    logic        write;
+    logic [47:0] addr;
+    logic [63:0] data;
+    logic [6:0]  id;
+  } request_t;
+
+  request_t request;
+  request_t request_fill;
+  request_t request_writeback;
+  request_t request_waiting;
+  request_t request_taken;
+
+  always_comb begin
+    request_fill.write = 1'b0;
+    request_fill.addr  = {miss_head_data.new_tag, miss_head_data.set, miss_head_data.bank, 3'b000};
+    request_fill.data  = '0;
+    request_fill.id    = {generation, miss_head_data.entry};
+    request_writeback.write = 1'b1;
+    request_writeback.addr  = {miss_head_data.victim_tag, miss_head_data.set, miss_head_data.bank, 3'b000};
+    request_writeback.data  = '0;
+    request_writeback.id    = {generation, miss_head_data.entry};
+    for (int i = 0; i < 8; i++) begin
+      request_writeback.data = request_writeback.data | (read_data[i] & {64{capture_select[i]}});
+    end
+  end
+
+  // Form the next request word for both values of the host's ready, which arrives late
+  always_comb begin
+    request_waiting = request;
+    request_taken   = request;
+    if (engine_state == ENGINE_IDLE && !miss_head_data.victim_valid) begin
+      request_waiting = request_fill;
+      request_taken   = request_fill;
+    end else if (engine_state == ENGINE_CAPTURE) begin
+      request_waiting = request_writeback;
+      request_taken   = request_writeback;
+    end else if (engine_state == ENGINE_WRITEBACK) begin
+      request_taken   = request_fill;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    request <= north_req_ready ? request_taken : request_waiting;
+  end
+
+  assign north_req_write = request.write;
+  assign north_req_addr  = request.addr;
+  assign north_req_data  = request.data;
+  assign north_req_id    = request.id;
+
   assign miss_pop = engine_state == ENGINE_FILL && north_req_ready;
+
+  // Count a fill read when the host takes it
+  // Only the fill state presents a read, so the request's valid and write flags need not be
+  // consulted, and the valid flop drives the port alone.
+  assign fill_request_accept = engine_state == ENGINE_FILL && north_req_ready;
 
   // Fill path
 

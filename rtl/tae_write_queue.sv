@@ -18,7 +18,7 @@ module tae_write_queue #(
   output logic [DATA_WIDTH-1:0]         head_data,
   output logic [2:0]                    head_wait,
 
-  input  logic [KEY_WIDTH-1:0]          lookup_key,
+  input  logic [KEY_WIDTH-1:0]          lookup_key_next,
   output logic                          lookup_hit,
   output logic [DATA_WIDTH-1:0]         lookup_data,
   input  logic [KEY_WIDTH-1:0]          probe_key,
@@ -71,13 +71,24 @@ module tae_write_queue #(
   assign head_key   = entry_key[head];
   assign head_data  = entry_data[head];
 
+  // Compare each entry's next key with the lookup key one edge early
+  // A lookup looks for the key given at the previous edge, so the key compare is registered and
+  // stays off the late path that follows the lookup.
+  logic [DEPTH-1:0] lookup_match;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      lookup_match[i] <= (entry_load[i] ? push_key : entry_key[i]) == lookup_key_next;
+    end
+  end
+
   // Forward to a read of the same key
   always_comb begin
     lookup_hit = 1'b0;
     lookup_data = '0;
     probe_hit = 1'b0;
     for (int i = 0; i < DEPTH; i++) begin
-      if (entry_valid[i] && entry_key[i] == lookup_key) begin
+      if (entry_valid[i] && lookup_match[i]) begin
         lookup_hit = 1'b1;
         lookup_data = entry_data[i];
       end
