@@ -160,13 +160,15 @@ module tae_counter_bank #(
   logic [ENTRIES-1:0][31:0]  count_live;
   logic [ENTRIES-1:0]        reached_live;
   logic [ENTRIES-1:0][11:0]  distance_live;
-  logic [25:0]               done_increment;
   logic [25:0]               append_increment;
   logic [25:0]               fill_port_increment;
 
   logic [INDEX_BITS-1:0]     append_index;
+  logic [2:0]                done_port;
   check_t                    done_check;
-  check_t                    append_check;
+  check_t                    done_check_port [4];
+  logic [2:0]                append_port;
+  check_t                    append_check [ENTRIES];
   logic                      done_tail_match;
   logic                      append_list_valid;
 
@@ -314,16 +316,25 @@ module tae_counter_bank #(
 
   assign count_next = count_live;
 
-  // Increments that reach the entry of a finished walk, of an append and of a fill
+  // Find the ports that reach the entry of a finished walk and of an append
+  // Rows are unique in the buffer, so the port that reaches the appended entry is the one whose
+  // row equals the append row, and that compare needs no entry lookup.
+  assign append_port[0] = port_lead[0] & (event_row == append_row);
+  assign append_port[1] = port_lead[1] & (completion_row[0] == append_row);
+  assign append_port[2] = port_lead[2] & (completion_row[1] == append_row);
+
   always_comb begin
-    done_increment      = '0;
+    for (int p = 0; p < 3; p++) begin
+      done_port[p] = port_live[p][done_index];
+    end
+  end
+
+  // Pick the increments that reach an append and a fill
+  always_comb begin
     append_increment    = '0;
     fill_port_increment = '0;
     for (int p = 0; p < 3; p++) begin
-      if (port_live[p][done_index]) begin
-        done_increment = port_increment[p];
-      end
-      if (port_live[p][append_index]) begin
+      if (append_port[p]) begin
         append_increment = port_increment[p];
       end
       if (port_hit[p][fill_index]) begin
@@ -333,7 +344,21 @@ module tae_counter_bank #(
   end
 
   // Check the head that a finished walk leaves
-  assign done_check      = head_check(entry_data[done_index].count, done_increment, done_threshold);
+  // Check it once without an increment and once with each port's, then let the late port match
+  // pick the result, so the adders do not wait for the row compares.
+  always_comb begin
+    done_check_port[0] = head_check(entry_data[done_index].count, 26'd0, done_threshold);
+    for (int p = 0; p < 3; p++) begin
+      done_check_port[p + 1] = head_check(entry_data[done_index].count, port_increment[p], done_threshold);
+    end
+    done_check = done_check_port[0];
+    for (int p = 0; p < 3; p++) begin
+      if (done_port[p]) begin
+        done_check = done_check_port[p + 1];
+      end
+    end
+  end
+
   assign done_tail_match = (entry_data[done_index].tail == done_entry);
 
   // Check an append, which links behind the tail or starts the list
@@ -346,7 +371,12 @@ module tae_counter_bank #(
     end
   end
 
-  assign append_check = head_check(entry_data[append_index].count, append_increment, append_threshold);
+  // Check the append against every entry, and use the result of the entry that it hits
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      append_check[i] = head_check(entry_data[i].count, append_increment, append_threshold);
+    end
+  end
 
   // A walk that found no successor at the same edge empties the list before the append
   always_comb begin
@@ -520,10 +550,10 @@ module tae_counter_bank #(
 
             // Keep the distance to the head's threshold
             if (append_here & !list_after) begin
-              visit_set                = append_check.due;
-              visit_due_set            = append_check.due;
-              data_next[i].distance    = append_check.distance;
-              data_next[i].exact       = append_check.exact;
+              visit_set                = append_check[i].due;
+              visit_due_set            = append_check[i].due;
+              data_next[i].distance    = append_check[i].distance;
+              data_next[i].exact       = append_check[i].exact;
             end else if (done_hit[i] & !done_empty) begin
               visit_set                = done_check.due;
               visit_due_set            = done_check.due;

@@ -217,13 +217,24 @@ module tae_response
   assign rsp1_data = {8'd0, 1'b1, STATUS_OK, rsp1_opcode, rsp1_tag, rsp1_old_value};
 
   // Count executed and rejected commands
+  // Both error sums are formed from the count alone, and the late takes only pick one.
+  logic [31:0] error_count_one;
+  logic [31:0] error_count_two;
+
+  assign error_count_one = error_count + 32'd1;
+  assign error_count_two = error_count + 32'd2;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       executed_count <= '0;
       error_count    <= '0;
     end else begin
       executed_count <= executed_count + 32'(result_a_valid) + 32'(result_b_valid);
-      error_count    <= error_count + 32'(error_take) + 32'(full_take);
+      if (error_take & full_take) begin
+        error_count <= error_count_two;
+      end else if (error_take | full_take) begin
+        error_count <= error_count_one;
+      end
     end
   end
 

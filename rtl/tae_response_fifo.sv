@@ -63,6 +63,9 @@ module tae_response_fifo
   count_t       cleared;
   count_t       count_next;
   count_t       written;
+  count_t       count_kept;
+  logic         stop_kept;
+  logic         stop_popped;
 
   logic         pending;
   logic         candidate_exists;
@@ -154,7 +157,12 @@ module tae_response_fifo
   // Stop rises with room left for two results at the next edge and the twelve
   // that the scoreboard may still deliver after it sees stop.
   assign written    = count_t'(first_valid) + count_t'(second_valid);
-  assign count_next = count + written - count_t'(head_pop);
+  assign count_kept = count + written;
+  assign count_next = head_pop ? count_kept - 1'b1 : count_kept;
+
+  // Form stop for both values of the pop, which follows the host's ready late in the cycle
+  assign stop_kept   = (count_kept > count_t'(STOP_LEVEL));
+  assign stop_popped = (count_kept > count_t'(STOP_LEVEL + 1));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -179,7 +187,7 @@ module tae_response_fifo
       end
       count     <= count_next;
       cleared   <= cleared + count_t'(advance) - count_t'(head_pop);
-      stop      <= (count_next > count_t'(STOP_LEVEL));
+      stop      <= head_pop ? stop_popped : stop_kept;
       cpl_valid <= send;
     end
   end

@@ -152,6 +152,8 @@ module tae_trigger
   logic [ENTRIES-1:0] next_valid;
   logic [8:0]         next_entry [ENTRIES];
   logic [255:0]       tail_bank;
+  logic [7:0]         load_counter;
+  logic               head_tail_bank;
   logic [1:0]         candidate_valid;
   logic [1:0][7:0]    candidate;
 
@@ -438,7 +440,7 @@ module tae_trigger
     end else if (avoid[1] & !avoid[0]) begin
       preferred_bank = 1'b0;
     end else begin
-      preferred_bank = !tail_bank[post_head.counter];
+      preferred_bank = !head_tail_bank;
     end
   end
 
@@ -540,11 +542,28 @@ module tae_trigger
       if (release_second) begin
         in_use[visit_second] <= 1'b0;
       end
+      for (int b = 0; b < 2; b++) begin
+        if (bank_write[b]) begin
+          in_use[{1'(b), candidate[b]}] <= 1'b1;
+        end
+      end
       if (write_go) begin
-        in_use[write_entry]          <= 1'b1;
         tail_bank[post_head.counter] <= write_bank;
       end
       in_use_count <= in_use_count + 10'(write_go) - 10'(release_head) - 10'(release_second);
+    end
+  end
+
+  // Look up the tail bank of a post's counter as the post becomes the head
+  // A write of the leaving head to the same counter at this edge is taken over directly. The table
+  // changes only when the head leaves, so the value stays exact while the head waits.
+  assign load_counter = post_spare_valid ? post_spare.counter : post_in.counter;
+
+  always_ff @(posedge post_head_clock) begin
+    if (write_go & (post_head.counter == load_counter)) begin
+      head_tail_bank <= write_bank;
+    end else begin
+      head_tail_bank <= tail_bank[load_counter];
     end
   end
 
@@ -613,8 +632,10 @@ module tae_trigger
       if (link_valid & in_use[link_from]) begin
         next_valid[link_from] <= 1'b1;
       end
-      if (write_go) begin
-        next_valid[write_entry] <= 1'b0;
+      for (int b = 0; b < 2; b++) begin
+        if (bank_write[b]) begin
+          next_valid[{1'(b), candidate[b]}] <= 1'b0;
+        end
       end
     end
   end
