@@ -413,9 +413,13 @@ module tae_cache
         bank_way[b] = victim;
         bank_reserve[b] = 1'b1;
         tag_write[b] = 1'b1;
-        tag_write_row[b][37*victim+36] = 1'b0;
-        tag_write_row[b][37*victim+35] = 1'b1;
-        tag_write_row[b][37*victim +: 35] = bank_tag[b];
+        // Write the victim way at a constant offset. Yosys reads a variable-offset target as a
+        // select with a negative base, which Verilator does not shift, so the tag was lost.
+        for (int w = 0; w < 2; w++) begin
+          if (victim == 1'(w)) begin
+            tag_write_row[b][37*w +: 37] = {1'b0, 1'b1, bank_tag[b]};
+          end
+        end
         tag_write_row[b][74] = !victim;
       end else if (way_held != 2'b00 && queue_room) begin
         bank_code[b] = OUTCOME_RETRY;
