@@ -1,0 +1,39 @@
+# Lynden-TAE build
+
+.DEFAULT_GOAL := help
+
+include tools/tools.mk
+include flow/flow.mk
+include model/model.mk
+
+SIGNOFF_CONFIG := signoff/lynden_tae.toml
+SIGNOFF_DIR := build/signoff
+
+.PHONY: help ci bench bench-quick early model-selftest signoff
+
+help:
+	@echo "make ci          what continuous integration runs"
+	@echo "make bench       bench, mutants and lock through sign-off"
+	@echo "make place       synthesis and layout through legal placement"
+	@echo "make eqcheck     placed netlist against the RTL"
+	@echo "make early       sign-off's early checks on the placed design"
+	@echo "make model       Murphi models (outside CI)"
+
+# Bench on the RTL, mutants and the lock, as sign-off judges them
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_DIR)/bench
+
+# Quick bench without mutants, while working
+bench-quick:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_DIR)/bench-quick
+
+# Constraints and taps on the placed design
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/9_place.def --out $(SIGNOFF_DIR)/early
+
+# Reference model self-test
+model-selftest:
+	python3 -m unittest discover -s tb/model -p 'test_*.py'
+
+ci: bench model-selftest check-floorplan-selftest place check-floorplan eqcheck early
+	@echo "ci: all steps passed"
