@@ -10,6 +10,10 @@ module tae_tb;
   logic   core_clk = 1'b0;
   logic   ring_clk = 1'b0;
   logic   scan_clk = 1'b0;
+  logic   core_domain_clk;
+  logic   ring_domain_clk;
+  bit     functional_clocks = 1'b1;
+  bit     scan_clock_on = 1'b0;
   logic   core_rst_n = 1'b0;
   logic   ring_rst_n = 1'b0;
   logic   test_mode = 1'b0;
@@ -84,21 +88,21 @@ module tae_tb;
   );
 
   tae_tb_source #(.WIDTH(256)) cmd_source (
-    .clk   (core_clk),
+    .clk   (core_domain_clk),
     .valid (cmd_valid),
     .ready (cmd_ready),
     .data  (cmd_data)
   );
 
   tae_tb_source #(.WIDTH(32)) event_source (
-    .clk   (core_clk),
+    .clk   (core_domain_clk),
     .valid (event_valid),
     .ready (event_ready),
     .data  (event_data)
   );
 
   tae_tb_host host (
-    .core_clk         (core_clk),
+    .core_clk         (core_domain_clk),
     .core_rst_n       (core_rst_n),
     .north_req_valid  (north_req_valid),
     .north_req_ready  (north_req_ready),
@@ -113,7 +117,7 @@ module tae_tb;
   );
 
   tae_tb_ring ring (
-    .ring_clk       (ring_clk),
+    .ring_clk       (ring_domain_clk),
     .ring_rst_n     (ring_rst_n),
     .ring_in_valid  (ring_in_valid),
     .ring_in_data   (ring_in_data),
@@ -122,7 +126,7 @@ module tae_tb;
   );
 
   tae_tb_checker verifier (
-    .core_clk         (core_clk),
+    .core_clk         (core_domain_clk),
     .core_rst_n       (core_rst_n),
     .cmd_valid        (cmd_valid),
     .cmd_ready        (cmd_ready),
@@ -162,14 +166,30 @@ module tae_tb;
   int          rsp_stall_left[2] = '{0, 0};
   bit          rsp_hold[2] = '{1'b0, 1'b0};
 
+  // Run the functional clocks, or scan_clk alone in test mode. A clock that is switched off stops low.
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
-    forever #(period_ns / 2.0) core_clk = ~core_clk;
+    forever begin
+      #(period_ns / 2.0);
+      if (functional_clocks || core_clk) core_clk = ~core_clk;
+    end
   end
 
-  initial forever #5.0 ring_clk = ~ring_clk;
+  initial forever begin
+    #5.0;
+    if (functional_clocks || ring_clk) ring_clk = ~ring_clk;
+  end
 
-  always @(posedge core_clk) begin
+  initial forever begin
+    #5.0;
+    if (scan_clock_on || scan_clk) scan_clk = ~scan_clk;
+  end
+
+  // Clock the bench's side of each domain as the block clocks it
+  assign core_domain_clk = test_mode ? scan_clk : core_clk;
+  assign ring_domain_clk = test_mode ? scan_clk : ring_clk;
+
+  always @(posedge core_domain_clk) begin
     cycle <= cycle + 1;
     for (int s = 0; s < 2; s++) begin
       bit ready;
@@ -267,14 +287,14 @@ module tae_tb;
   // Waiting
 
   task automatic wait_cycles(input int cycles);
-    repeat (cycles) @(posedge core_clk);
+    repeat (cycles) @(posedge core_domain_clk);
   endtask
 
   task automatic wait_core_running(input int limit = 6000);
     longint start;
     start = cycle;
     while (!verifier.core_running()) begin
-      @(posedge core_clk);
+      @(posedge core_domain_clk);
       if (cycle - start > limit) abort("core did not leave reset and initialization");
     end
   endtask
@@ -298,14 +318,14 @@ module tae_tb;
     @(settle_start);
     start = cycle;
     while (!cmd_source.idle() || !event_source.idle()) begin
-      @(posedge core_clk);
+      @(posedge core_domain_clk);
       if (cycle - start > settle_limit)
         abort($sformatf("ports stopped taking input (%0d commands, %0d events waiting)", cmd_source.items.size(),
                         event_source.items.size()));
     end
     quiet_edges = 0;
     while (quiet_edges < 48) begin
-      @(posedge core_clk);
+      @(posedge core_domain_clk);
       if (verifier.quiet(reason)) quiet_edges++;
       else quiet_edges = 0;
       if (cycle - start > settle_limit) abort({"block did not settle: ", reason});
@@ -319,7 +339,7 @@ module tae_tb;
   task automatic power_up();
     core_rst_n = 1'b0;
     ring_rst_n = 1'b0;
-    repeat (6) @(posedge ring_clk);
+    repeat (6) @(posedge ring_domain_clk);
     #1.0;
     ring_rst_n = 1'b1;
     core_rst_n = 1'b1;
@@ -330,38 +350,66 @@ module tae_tb;
 
   // Drop the pin just before an edge so that this edge is the reset edge
   task automatic core_reset_fall();
-    @(posedge core_clk);
+    @(posedge core_domain_clk);
     #(period_ns * 0.7);
     core_rst_n = 1'b0;
     generation_resets++;
   endtask
 
   task automatic core_reset_rise();
-    @(posedge core_clk);
+    @(posedge core_domain_clk);
     #(period_ns * 0.3);
     core_rst_n = 1'b1;
   endtask
 
   task automatic core_reset(input int low_edges = 12);
     core_reset_fall();
-    repeat (low_edges) @(posedge core_clk);
+    repeat (low_edges) @(posedge core_domain_clk);
     core_reset_rise();
     wait_core_running();
     $display("bench: core reset %0d done at cycle %0d", generation_resets, cycle);
   endtask
 
   task automatic ring_reset(input int low_edges = 6);
-    @(posedge ring_clk);
+    @(posedge ring_domain_clk);
     #3.0;
     ring_rst_n = 1'b0;
     verifier.release_allowed = 1'b1;
     verifier.completion_enabled = 1'b1;
-    repeat (low_edges) @(posedge ring_clk);
+    repeat (low_edges) @(posedge ring_domain_clk);
     #3.0;
     ring_rst_n = 1'b1;
     ring.wait_edges(24);
     verifier.release_required = 1'b1;
     $display("bench: ring reset done at cycle %0d", cycle);
+  endtask
+
+  // Test mode
+
+  // Stop the functional clocks low before test_mode changes, so that no domain sees a short pulse
+  task automatic enter_test_mode();
+    settle();
+    functional_clocks = 1'b0;
+    #20.0;
+    test_mode = 1'b1;
+    scan_en = 1'b0;
+    #5.0;
+    scan_clock_on = 1'b1;
+    ring.wait_edges(4);
+    $display("bench: test mode, both domains on scan_clk, at cycle %0d", cycle);
+  endtask
+
+  // Come back to the functional clocks through a core reset
+  task automatic leave_test_mode();
+    settle();
+    scan_clock_on = 1'b0;
+    #20.0;
+    test_mode = 1'b0;
+    #5.0;
+    functional_clocks = 1'b1;
+    ring.wait_edges(4);
+    core_reset();
+    $display("bench: functional clocks back at cycle %0d", cycle);
   endtask
 
   // Registers
@@ -777,8 +825,88 @@ module tae_tb;
     run_directed("tests/cases/errors.hex");
   endtask
 
+  // Release long lists while events and completions keep reaching their counters, so that walks end at
+  // the edges at which their counters move. The last threshold of every list equals the final count.
+  task automatic counter_walks();
+    logic [47:0] words[$];
+    logic [31:0] base;
+    command_t command;
+    int counter;
+    int posts;
+    int step;
+    longint start;
+    for (int i = 0; i < 16; i++) words.push_back(word_address(i % 4, 180 + i / 4, 73));
+    warm(words);
+    settle();
+
+    // Events of one or two, one to four edges apart, on even and odd counters
+    for (int spacing = 1; spacing <= 4; spacing++)
+      for (int increment = 1; increment <= 2; increment++)
+        for (int parity = 0; parity < 2; parity++) begin
+          counter = 40 + 4 * spacing + 2 * increment + parity;
+          base = verifier.count_of(counter);
+          posts = 8 + 4 * spacing;
+          for (int k = 0; k < posts; k++)
+            send(posted(counter, base + 32'((k + 1) * increment), OP_FETCH_ADD, words[k % 16], 64'(k)));
+          settle();
+          start = cycle + 8;
+          for (int k = 0; k < posts; k++) send_event(counter, increment, start + spacing * k);
+          settle();
+        end
+    $display("bench: lists released by back-to-back events done");
+
+    // Thresholds three apart, so that most walks end on a head that the next event reaches
+    for (int parity = 0; parity < 2; parity++) begin
+      counter = 70 + parity;
+      base = verifier.count_of(counter);
+      for (int k = 0; k < 16; k++) send(posted(counter, base + 32'(3 * k + 3), OP_FETCH_ADD, words[k], 64'(k)));
+      settle();
+      start = cycle + 8;
+      for (int k = 0; k < 48; k++) send_event(counter, 1, start + k);
+      settle();
+    end
+
+    // Completions from both lanes at once: each release completes to its own counter, and incoming
+    // atomics complete to it at one per edge
+    for (int parity = 0; parity < 2; parity++)
+      for (step = 1; step <= 2; step++) begin
+        counter = 72 + 2 * step + parity;
+        base = verifier.count_of(counter);
+        posts = 24;
+        for (int k = 0; k < posts; k++) begin
+          command = completing(posted(counter, base + 32'(step * k + 1), OP_FETCH_ADD, words[k % 16], 64'(k)),
+                               counter);
+          send(command);
+        end
+        settle();
+        start = cycle + 8;
+        send_event(counter, 1, start);
+        for (int k = 0; k < posts * (step - 1); k++)
+          send(completing(atomic(OP_FETCH_ADD, words[(k + 8) % 16], 64'(k)), counter), start + k);
+        settle();
+      end
+
+    // An event and completions to one counter at one edge
+    for (int parity = 0; parity < 2; parity++) begin
+      counter = 80 + parity;
+      base = verifier.count_of(counter);
+      for (int k = 0; k < 16; k++) send(posted(counter, base + 32'(2 * k + 2), OP_FETCH_ADD, words[k], 64'(k)));
+      settle();
+      start = cycle + 8;
+      for (int k = 0; k < 16; k++) begin
+        send_event(counter, 1, start + k);
+        send(completing(atomic(OP_FETCH_ADD, words[(k + 8) % 16], 64'(k)), counter), start + k);
+      end
+      settle();
+    end
+    $display("bench: lists released by completions done");
+    read_back(words);
+    settle();
+  endtask
+
   task automatic test_counters();
     run_directed("tests/cases/counters.hex");
+    counter_walks();
   endtask
 
   // Edges from a release's event to its response, less those from a command to its response
@@ -941,6 +1069,43 @@ module tae_tb;
     end
     $display("bench: victim hit while the bank streams done");
     check_registers(1'b0);
+    miss_queue_order();
+  endtask
+
+  // A released atomic finds the miss queue too full for lane B and waits, while the north port takes no
+  // request. Incoming atomics to its word follow: lane A may take the last place of the queue, but they
+  // must still wait behind it. Released atomics parked behind another miss move it to later entries.
+  task automatic miss_queue_order();
+    logic [47:0] queue_words[$];
+    logic [47:0] shared;
+    logic [47:0] target;
+    int counter;
+    set_traffic_pressure(0);
+    for (int parked = 0; parked < 4; parked++) begin
+      queue_words = '{word_address(0, 60 + parked, 95), word_address(1, 60 + parked, 95)};
+      shared = word_address(2, 60 + parked, 95);
+      target = word_address(3, 60 + parked, 95);
+      counter = 120 + parked;
+      for (int i = 0; i < parked; i++)
+        send(posted(counter, verifier.count_of(counter) + 32'd1, OP_FETCH_ADD, shared, 64'(i + 1)));
+      send(posted(counter, verifier.count_of(counter) + 32'd1, OP_XOR, target, random_operand()));
+      settle();
+      host.hold_requests = 1'b1;
+      foreach (queue_words[i]) send(random_atomic(queue_words[i]));
+      send(random_atomic(shared));
+      wait_cycles(40);
+      send_event(counter, 1);
+      wait_cycles(60);
+      send(random_atomic(target));
+      send(random_atomic(target));
+      wait_cycles(60);
+      host.hold_requests = 1'b0;
+      settle();
+      read_back('{queue_words[0], queue_words[1], shared, target});
+      settle();
+    end
+    $display("bench: incoming atomics behind a waiting release done");
+    check_registers(1'b0);
   endtask
 
   task automatic test_backpressure();
@@ -994,6 +1159,7 @@ module tae_tb;
     logic [47:0] frame;
     logic [31:0] value;
     logic [47:0] word;
+    logic [47:0] test_words[$];
     command_t command;
     word = word_address(1, 77, 70);
 
@@ -1075,6 +1241,37 @@ module tae_tb;
     command = atomic(OP_FETCH_ADD, word, 0);
     send(command);
     settle();
+
+    // Hits, misses with evictions, posts, completions, errors and ring accesses on scan_clk
+    for (int i = 0; i < 12; i++) test_words.push_back(word_address(i % 4, 120 + i / 4, 71));
+    for (int i = 0; i < 3; i++) test_words.push_back(word_address(2, 150, 72 + i));
+    enter_test_mode();
+    expect_register(REG_ID, ID_VALUE);
+    ring.write_register(REG_SCRATCH, 32'h5CA7_0C1C);
+    expect_register(REG_SCRATCH, 32'h5CA7_0C1C);
+    warm(test_words);
+    for (int i = 0; i < 8; i++) send(posted(12 + i % 2, 32'(i / 2 + 1), OP_FETCH_ADD, test_words[i], 64'(i + 1)));
+    settle();
+    write_control(32'h2);
+    for (int i = 0; i < 8; i++) send_event(12 + i % 2, 1);
+    for (int i = 0; i < 6; i++) send(completing(random_atomic(test_words[i % test_words.size()]), 14));
+    for (int i = 0; i < 4; i++) send(random_error());
+    settle();
+    if (verifier.list_size(12) != 4 || verifier.list_size(13) != 4)
+      fail("posts were released in test mode while release enable was clear");
+    write_control(32'h3);
+    settle();
+    random_traffic(200, test_words, 12, 4, 20, 10, 4, 20);
+    settle();
+    drain_lists();
+    probe_counter(14, verifier.count_of(14), test_words[3]);
+    read_back(test_words);
+    check_registers(1'b1);
+    leave_test_mode();
+    expect_register(REG_SCRATCH, 32'h5CA7_0C1C);
+    warm(test_words);
+    settle();
+    check_registers(1'b1);
   endtask
 
   task automatic test_core_reset();
@@ -1206,7 +1403,78 @@ module tae_tb;
     read_back(pool);
     settle();
     set_traffic_pressure(0);
+
+    // Reset while released and incoming atomics wait behind misses, one word per lane or two. None
+    // of them may answer after the reset.
+    for (int round = 0; round < 2; round++) begin
+      cold.delete();
+      for (int i = 0; i < 4; i++) cold.push_back(word_address(i, 110 + round, 89));
+      for (int i = 0; i < 8; i++)
+        send(random_atomic_posted(12, verifier.count_of(12) + 32'd1, cold[round == 0 ? 0 : i % 2]));
+      settle();
+      host.hold_fills = 1'b1;
+      send_event(12, 1);
+      for (int i = 0; i < 8; i++) send(random_atomic(cold[round == 0 ? 2 : 2 + i % 2]));
+      wait_cycles(200);
+      core_reset_fall();
+      wait_cycles(12);
+      core_reset_rise();
+      host.hold_fills = 1'b0;
+      wait_core_running();
+      settle();
+      read_back(cold);
+      settle();
+    end
+    $display("bench: resets with atomics waiting behind misses done");
+
+    // Fill every scoreboard entry with a miss, reset with all of them in use, and fill them again
+    for (int round = 0; round < 2; round++) begin
+      fill_scoreboard(round);
+      if (round == 0) begin
+        core_reset_fall();
+        wait_cycles(12);
+        core_reset_rise();
+        host.hold_fills = 1'b0;
+        wait_core_running();
+      end else begin
+        host.hold_fills = 1'b0;
+      end
+      settle();
+    end
     check_registers(1'b0);
+  endtask
+
+  // Leave every scoreboard entry waiting on a held fill, half of them from incoming atomics and half
+  // from released ones, and show that STATUS counts them all
+  task automatic fill_scoreboard(input int round);
+    logic [47:0] incoming_words[$];
+    logic [47:0] released_words[$];
+    logic [31:0] value;
+    int limit;
+    for (int i = 0; i < SB_ENTRIES / 2; i++) begin
+      incoming_words.push_back(word_address(i % 4, 130 + i, 91 + round));
+      released_words.push_back(word_address(i % 4, 150 + i, 91 + round));
+    end
+    foreach (released_words[i])
+      send(random_atomic_posted(13, verifier.count_of(13) + 32'd1, released_words[i]));
+    settle();
+    host.hold_fills = 1'b1;
+    send_event(13, 1);
+    foreach (incoming_words[i]) send(random_atomic(incoming_words[i]));
+    limit = 0;
+    while (host.outstanding_reads() < SB_ENTRIES && limit < 3000) begin
+      wait_cycles(1);
+      limit++;
+    end
+    wait_cycles(20);
+    if (host.outstanding_reads() != SB_ENTRIES)
+      fail($sformatf("%0d fill reads outstanding with %0d misses waiting, expected one per scoreboard entry",
+                     host.outstanding_reads(), SB_ENTRIES));
+    ring.wait_edges(40);
+    ring.read_register(REG_STATUS, value);
+    if (value[21:16] != 6'(SB_ENTRIES))
+      fail($sformatf("STATUS shows %0d scoreboard entries with %0d misses waiting", value[21:16], SB_ENTRIES));
+    $display("bench: %0d fill reads outstanding, STATUS %h", host.outstanding_reads(), value);
   endtask
 
   task automatic test_ring_reset();
@@ -1260,7 +1528,7 @@ module tae_tb;
     ring.queue_bytes(ring_frame(2'd1, 6'd0, REG_SCRATCH, 32'hAAAA_AAAA), 3, 0);
     ring.wait_sent();
     ring.wait_edges(2);
-    @(posedge ring_clk);
+    @(posedge ring_domain_clk);
     #3.0;
     ring_rst_n = 1'b0;
     ring.wait_edges(5);

@@ -5,6 +5,7 @@ package tae_tb_pkg;
 
   localparam int TABLE_ENTRIES = 512;
   localparam int COUNTERS = 256;
+  localparam int SB_ENTRIES = 16;
   localparam logic [31:0] ID_VALUE = 32'h7AE0_0100;
   localparam logic [31:0] CONTROL_RESET = 32'h0000_0003;
 
