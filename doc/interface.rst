@@ -341,7 +341,7 @@ Sustained rates and latency
      - 2 per edge
      - events and completions to distinct counters
 
-Counters with even numbers share one register file and counters with odd numbers the other. An event and two completions per edge to three counters of one file are sustained. More busy counters in one file, or posts spread over many other counters while a list drains, run slower. For example, 6,000 updates spread over seven counters of one file took 3,203 cycles. These figures are measured and are not guaranteed.
+Counters with even numbers share one register file and counters with odd numbers the other. One event per edge to a different counter each time, together with two completions per edge to at most four counters of each file, is sustained. More busy counters in one file, or posts spread over many other counters while a list drains, run slower. For example, with the completions of that traffic spread over six counters of each file, the block ran 1.43 atomics per cycle. These figures are measured and are not guaranteed.
 
 The bank of a word is ``address[4:3]``. The cache holds 4 banks of 256 sets of two ways, with set ``address[12:5]``, so 2,048 words in all.
 

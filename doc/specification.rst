@@ -248,7 +248,11 @@ When a counter's head may be due, the counter unit dispatches it to the walker i
 
 A post can race with a release of its counter's last entry. When a walk reports the list empty, the counter unit checks the tail. If the tail is the released entry, the list becomes empty, and a post at that edge becomes the head. Otherwise the tail was appended while the walk ran, so it becomes the new head. A link to an entry that has already been released is dropped.
 
-Each register file has a merge buffer of five full rows in flops, so ten in all. Updates to a row in the buffer are applied in flops, and a row is written back when it is evicted. Each file reads one new row and writes back one per edge. Walks hold at most two rows per file, which leaves three for an event and two completions. A row evicted while its head still needs a visit is marked in a 128-bit pending vector of its file and is brought back later. Completions commute, so they may be applied out of arrival order. The completion queue holds 8, and ``cpl_stop`` rises when more than 2 completions are queued after an edge.
+Each register file has a merge buffer of seven full rows in flops, so fourteen in all. Updates to a row in the buffer are applied in flops. A row stays in the buffer until a new row needs its entry, and it is written back at the edge at which the new row is read, so each file reads one row and writes back one per edge. The victim is a row that no update, walk or dispatch uses at that edge. Rows without a visit waiting go first, and among them rows that have not been hit since they were read, so a row read for a single event leaves before a row that keeps taking completions. Walks hold at most four rows of a file, one per walk slot, which leaves three for an event and two completions. A row evicted while its head still needs a visit is marked in a 128-bit pending vector of its file and is brought back later. Completions commute, so they may be applied out of arrival order.
+
+The buffer size follows from the event traffic. A row read for an event stays six edges (the read, the edge that sets its visit, three edges of walk and the edge that applies the walk's result), and events to new counters alternate between the files, so events take three rows of each file and leave four for counters that take completions.
+
+The completion queue holds 8, and ``cpl_stop`` rises when more than 4 completions are queued after an edge. The stop and the response unit's completions are both registered, so up to 2 more completions arrive at each of the two following edges. While ``cpl_stop`` is high, a completion that misses the buffer takes the register file read ahead of the event, because stopped completions hold back both response streams and with them the releases that end walks.
 
 The head's threshold lives in the descriptor macro, so checking it costs a read. To keep these reads rare, each counter row holds a 12-bit lower bound on the distance from the count to the head's threshold and a flag that says whether the bound is exact. The bound is the threshold minus the count when that is below 4096, and it is then exact. Otherwise it is 4095 and inexact. An increment below the bound only lowers it. One that reaches it makes the walker read the head and compare it with the live count, and if the head is not due, the bound is recomputed. A walk reports its new head's threshold, and a post to an empty list brings its own, so neither needs another read.
 

@@ -39,13 +39,14 @@ module tae_counter (
   input  logic [31:0]      done_threshold
 );
 
-  localparam int ENTRIES      = 5;
+  localparam int ENTRIES      = 7;
   localparam int INDEX_BITS   = $clog2(ENTRIES);
   localparam int SLOTS        = 4;
   localparam int CPL_DEPTH    = 8;
 
-  // Keep room for two completions at the edge before stop rises and at the two edges after it
-  localparam int CPL_HEADROOM = 6;
+  // Stop and the response unit's completion are both registered, so after the last edge with
+  // at most CPL_DEPTH - CPL_HEADROOM queued, two completions can still arrive at each of the next two edges
+  localparam int CPL_HEADROOM = 4;
 
   // Initialization walk
   logic       init_done_q;
@@ -347,6 +348,7 @@ module tae_counter (
       .rst               (rst),
       .scan_en           (scan_en),
       .enable            (init_done_q),
+      .completion_first  (cpl_stop_q),
       .event_valid       (event_here),
       .event_row         (event_head[31:25]),
       .event_increment   (event_head[23:0]),

@@ -6,6 +6,7 @@ module tae_counter_bank #(
   input  logic                      rst,
   input  logic                      scan_en,
   input  logic                      enable,
+  input  logic                      completion_first,
 
   input  logic                      event_valid,
   input  logic [6:0]                event_row,
@@ -137,6 +138,7 @@ module tae_counter_bank #(
   logic                      allocate;
   logic [INDEX_BITS-1:0]     allocate_index;
   logic                      free_any;
+  logic [INDEX_BITS-1:0]     free_index;
   logic                      event_merge;
   logic [1:0]                completion_merge;
   logic                      restore_merge;
@@ -178,7 +180,6 @@ module tae_counter_bank #(
   logic                      fill_reached;
   logic                      fill_visit_set;
 
-  logic [$clog2(ENTRIES+1)-1:0] free_count;
   logic                      evict_want;
   logic [ENTRIES-1:0]        evict_candidate;
   logic [ENTRIES-1:0]        evict_idle;
@@ -215,36 +216,42 @@ module tae_counter_bank #(
   assign restore_miss       = restore_valid & !(|restore_hit);
 
   // Allocate one entry per edge, in a fixed order of ops
+  // Completions go ahead of the event while they are stopped, because stopped completions hold
+  // back both response streams and with them the releases that would free walked rows.
   always_comb begin
     allocate_request = 1'b1;
     if (restore_miss) begin
       allocate_row = restore_row;
     end else if (append_miss) begin
       allocate_row = append_row;
-    end else if (event_miss) begin
+    end else if (event_miss & !completion_first) begin
       allocate_row = event_row;
     end else if (completion_miss[0]) begin
       allocate_row = completion_row[0];
     end else if (completion_miss[1]) begin
       allocate_row = completion_row[1];
+    end else if (event_miss) begin
+      allocate_row = event_row;
     end else begin
       allocate_request = 1'b0;
       allocate_row     = restore_row;
     end
   end
 
+  // Take a free entry, else the victim, which is written back at the same edge
   always_comb begin
-    free_any       = 1'b0;
-    allocate_index = '0;
+    free_any   = 1'b0;
+    free_index = '0;
     for (int i = ENTRIES - 1; i >= 0; i--) begin
       if (free[i]) begin
-        free_any       = 1'b1;
-        allocate_index = INDEX_BITS'(i);
+        free_any   = 1'b1;
+        free_index = INDEX_BITS'(i);
       end
     end
   end
 
-  assign allocate = enable & allocate_request & free_any;
+  assign allocate       = enable & allocate_request & (free_any | evict);
+  assign allocate_index = free_any ? free_index : victim;
 
   // Merge ops of the same counter into the new entry
   assign event_merge         = event_miss & allocate & (event_row == allocate_row);
@@ -405,20 +412,12 @@ module tae_counter_bank #(
     end
   end
 
-  // Count free entries
-  always_comb begin
-    free_count = '0;
-    for (int i = 0; i < ENTRIES; i++) begin
-      free_count = free_count + ($clog2(ENTRIES+1))'(free[i]);
-    end
-  end
-
   // Walks do not count as use, so a walked row can leave as soon as its walk ends
   assign used_now           = event_hit | completion_hit[0] | completion_hit[1] | append_hit | restore_hit;
   assign touched            = used_now | done_hit | dispatch_hit;
 
-  // Free an entry when the last one is taken, so one allocation per edge is sustained
-  assign evict_want         = enable & ((free_count == '0) | ((free_count == 1) & allocate));
+  // Evict only for a row that has no free entry, so no entry is held back as a spare
+  assign evict_want         = enable & allocate_request & !free_any;
   assign evict_candidate    = live & ~entry_pinned & ~touched;
   assign evict_idle         = evict_candidate & ~entry_visit;
   assign evict_waiting      = evict_candidate & entry_visit;
@@ -456,7 +455,9 @@ module tae_counter_bank #(
   // Age every row when no idle row is left unreferenced
   assign clear_reference = evict_want & !(|(evict_idle & ~entry_referenced));
 
-  assign rf_read       = allocate;
+  // Read for every request, so the read enable does not wait for the victim search. A read whose
+  // allocation fails for want of a victim is dropped, because no entry is filling at the next edge.
+  assign rf_read       = enable & allocate_request;
   assign rf_read_addr  = allocate_row;
   assign rf_write      = evict & entry_dirty[victim];
   assign rf_write_addr = entry_row[victim];
@@ -493,18 +494,6 @@ module tae_counter_bank #(
       end
 
       case (entry_state[i])
-        ENTRY_FREE: begin
-          if (allocate & (allocate_index == INDEX_BITS'(i))) begin
-            state_next[i]      = ENTRY_READING;
-            row_next[i]        = allocate_row;
-            dirty_next[i]      = 1'b0;
-            referenced_next[i] = 1'b1;
-            visit_next[i]      = 1'b0;
-            due_next[i]        = 1'b0;
-            pinned_next[i]     = 1'b0;
-          end
-        end
-
         ENTRY_READING: begin
           state_next[i] = ENTRY_LIVE;
           data_next[i]  = filled;
@@ -514,12 +503,8 @@ module tae_counter_bank #(
           due_next[i]   = fill_visit_set & fill_row.exact;
         end
 
-        default: begin
-          if (evict & (victim == INDEX_BITS'(i))) begin
-            state_next[i] = ENTRY_FREE;
-            visit_next[i] = 1'b0;
-            due_next[i]   = 1'b0;
-          end else begin
+        ENTRY_LIVE: begin
+          if (!(evict & (victim == INDEX_BITS'(i)))) begin
             data_next[i].count = count_live[i];
 
             // Apply a finished walk. The walker sees every link made before the edge at which it
@@ -583,7 +568,22 @@ module tae_counter_bank #(
             end
           end
         end
+
+        default: begin
+        end
       endcase
+
+      // Load a new row into a free entry or the victim. A row counts as referenced only once
+      // it is hit again, so a row read for one event leaves before the rows that keep taking completions.
+      if (allocate & (allocate_index == INDEX_BITS'(i))) begin
+        state_next[i]      = ENTRY_READING;
+        row_next[i]        = allocate_row;
+        dirty_next[i]      = 1'b0;
+        referenced_next[i] = 1'b0;
+        visit_next[i]      = 1'b0;
+        due_next[i]        = 1'b0;
+        pinned_next[i]     = 1'b0;
+      end
     end
   end
 
