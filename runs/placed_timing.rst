@@ -61,5 +61,22 @@ The queues now compare their keys with the set that the issue register is about 
      - +24.7
      - 0
      - 6.8
+   * - counter buffer of seven rows
+     - 368 x 184
+     - 55.2%
+     - -47.9
+     - -531
+     - 6.8
+
+Counter buffer
+--------------
+
+The counter unit's merge buffer then grew from five to seven rows per register file to sustain two atomics per cycle with completions (see Bench findings on the first integrated RTL). Synthesis counted 106,994 cells, and placement came to 55.2% and a worst slack of -47.9 ps (TNS -531 ps), still within the target. The worst paths now run into the merge buffer's due and visit flags from the completion queue and the event head::
+
+    Startpoint: u_counter.cpl_queue[0][7]$_DFFE_PP_
+    Endpoint: u_counter.bank[1].u_bank.entry_due[5]$_DFF_P_
+                             -47.9   slack (VIOLATED)
+
+They are the first to fix before the clock tree.
 
 Not checked in these runs: hold at FF, a clock tree, routing and extracted parasitics.

@@ -78,3 +78,12 @@ Each row is one run of the flow that decided something. The records beside this 
      - not run
      - not run
      - 18,555
+   * - counter buffer of seven rows
+     - Bench findings on the first integrated RTL
+     - legal placement
+     - -47.9
+     - -531
+     - 6.8
+     - not run
+     - not run
+     - 19,305
