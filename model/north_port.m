@@ -75,7 +75,7 @@ var
   draining : boolean;
   resets_left : 0..RESET_LIMIT;
 
--- Helpers
+-- Functions
 
 function other(w : Way) : Way;
 begin
