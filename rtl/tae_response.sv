@@ -217,7 +217,10 @@ module tae_response
   assign rsp1_data = {8'd0, 1'b1, STATUS_OK, rsp1_opcode, rsp1_tag, rsp1_old_value};
 
   // Count executed and rejected commands
-  // Both error sums are formed from the count alone, and the late takes only pick one.
+  // The error takes come from the west edge late in the cycle, so they are
+  // registered here and counted one edge later.
+  logic        error_counted;
+  logic        full_counted;
   logic [31:0] error_count_one;
   logic [31:0] error_count_two;
 
@@ -228,11 +231,15 @@ module tae_response
     if (rst) begin
       executed_count <= '0;
       error_count    <= '0;
+      error_counted  <= 1'b0;
+      full_counted   <= 1'b0;
     end else begin
       executed_count <= executed_count + 32'(result_a_valid) + 32'(result_b_valid);
-      if (error_take & full_take) begin
+      error_counted  <= error_take;
+      full_counted   <= full_take;
+      if (error_counted & full_counted) begin
         error_count <= error_count_two;
-      end else if (error_take | full_take) begin
+      end else if (error_counted | full_counted) begin
         error_count <= error_count_one;
       end
     end
