@@ -39,3 +39,26 @@ define run_equivalence
 	@cd $$(realpath $(EQUIVALENCE_DIR)) && eqcheck --config job.yaml > run.log 2>&1; \
 	    status=$$?; grep -h 'Verdict' run.log || tail -n 5 run.log; exit $$status
 endef
+
+# Steps of the layout tool's own, sourced by the flow at named points
+LAYOUT_HOOKS := $(TOOLS_DIR)/hooks
+LAYOUT_HOOK_FILES := $(wildcard $(LAYOUT_HOOKS)/*.tcl)
+export LAYOUT_HOOKS
+
+# ---- Reset simulation of a netlist ----
+# Four-state run from X with the kit's cell models and their timing off.
+# The first argument is the file list, the second the testbench top.
+reset_simulation = poppy sim -nospecify --threads $(THREADS) -f $(1) --top $(2)
+
+# ---- Scan shift simulation of a netlist ----
+# Four-state run from X with the kit's cell models and their timing off, on
+# 4 threads. The first argument is the file list, the second the testbench top.
+run_netlist_simulation = poppy sim -nospecify --threads 4 -f $(1) --top $(2)
+
+# Check that every tool of the build is installed
+.PHONY: tools-check
+tools-check:
+	@for tool in signoff gatesyn laypnr eqcheck poppy openroad klayout verilator; do \
+	    command -v $$tool > /dev/null || { echo "tools-check: $$tool is not installed"; exit 1; }; \
+	done
+	@echo "tools-check: every tool is installed"
