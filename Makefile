@@ -4,6 +4,7 @@
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/checks.mk
 include model/model.mk
 
 SIGNOFF_CONFIG := signoff/lynden_tae.toml
@@ -15,7 +16,7 @@ help:
 	@echo "make ci          what continuous integration runs"
 	@echo "make bench       bench, mutants and lock through sign-off"
 	@echo "make place       synthesis and layout through legal placement"
-	@echo "make eqcheck     placed netlist against the RTL"
+	@echo "make equivalence placed netlist against the RTL"
 	@echo "make early       sign-off's early checks on the placed design"
 	@echo "make model       Murphi models (outside CI)"
 
@@ -35,5 +36,5 @@ early: place
 model-selftest:
 	python3 -m unittest discover -s tb/model -p 'test_*.py'
 
-ci: bench model-selftest check-floorplan-selftest place check-floorplan eqcheck early
+ci: bench model-selftest check-floorplan-selftest place check-floorplan equivalence early
 	@echo "ci: all steps passed"

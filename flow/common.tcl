@@ -4,13 +4,28 @@ source $env(REPO_ROOT)/flow/settings.tcl
 set flow_dir $env(FLOW_DIR)
 set_thread_count $env(THREADS)
 
-# Read the kit: technology, cells and macros, slow corner
+# Read the kit: technology, cells and macros. Stages up to placement time
+# the slow corner alone; from the clock tree on, a stage sets kit_corners
+# to {slow fast} before it sources this file, so hold is repaired at FF.
 read_lef $env(TECH_LEF)
 foreach lef [concat $env(CELL_LEFS) $env(MACRO_LEFS)] {
     read_lef $lef
 }
-foreach lib [concat $env(LIBS_SS) $env(MACRO_LIBS)] {
-    read_liberty $lib
+if {![info exists kit_corners]} {
+    set kit_corners slow
+}
+set corner_libs [dict create slow $env(LIBS_SS) fast $env(LIBS_FF)]
+if {[llength $kit_corners] > 1} {
+    define_corners {*}$kit_corners
+    foreach corner $kit_corners {
+        foreach lib [concat [dict get $corner_libs $corner] $env(MACRO_LIBS)] {
+            read_liberty -corner $corner $lib
+        }
+    }
+} else {
+    foreach lib [concat [dict get $corner_libs $kit_corners] $env(MACRO_LIBS)] {
+        read_liberty $lib
+    }
 }
 
 # Print a line of the stage's report, which make shows
@@ -22,6 +37,19 @@ proc report {message} {
 proc stage_error {message} {
     puts "ERROR: $message"
     exit 1
+}
+
+# Run the layout tool's own step for this point of the flow, where tools/
+# has one
+proc run_hook {name} {
+    if {![info exists ::env(LAYOUT_HOOKS)]} {
+        return
+    }
+    set path [file join $::env(LAYOUT_HOOKS) $name.tcl]
+    if {[file exists $path]} {
+        report "hook $name"
+        uplevel #0 [list source $path]
+    }
 }
 
 # Load the database that the previous stage saved
@@ -102,7 +130,7 @@ proc read_constraints {sdc} {
     report "read [file tail $sdc]: every query matches"
 }
 
-# Sum the area of the cells, taps aside, and of the macros against the core
+# Sum the area of the cells, taps and fillers aside, and of the macros against the core
 proc area_figures {} {
     global tap_cell
     set block [ord::get_db_block]
@@ -115,7 +143,7 @@ proc area_figures {} {
         set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
         if {[$master isBlock]} {
             dict set figures macro_area [expr {[dict get $figures macro_area] + $area}]
-        } elseif {[$master getName] ne $tap_cell} {
+        } elseif {[$master getName] ne $tap_cell && [$master getName] ni $::fill_cells} {
             dict set figures cell_area [expr {[dict get $figures cell_area] + $area}]
             dict incr figures cells
         }

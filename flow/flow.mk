@@ -29,6 +29,7 @@ LIBS_SS := $(foreach vt,LVT RVT SLVT, \
     $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
     $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
     $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+LIBS_FF := $(subst _SS_,_FF_,$(LIBS_SS))
 
 # Cells: the weakest sizes crowd the routing, and DFFHQx4 has no scan twin.
 # Synthesis also keeps the scan flops out, which scan insertion brings in.
@@ -41,24 +42,29 @@ FLOW_DIR ?= $(REPO_ROOT)/build/flow
 SYNTH_DIR := $(FLOW_DIR)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
 EQUIVALENCE_DIR := $(FLOW_DIR)/equivalence
+FINAL_GDS := $(FLOW_DIR)/$(DESIGN_TOP).gds
 LOG_DIR := $(FLOW_DIR)/logs
 STAMP_DIR := $(FLOW_DIR)/stamps
 STAMP := python3 $(FLOW_MK_DIR)/stamp.py
 
 export REPO_ROOT DESIGN_TOP SDC_FUNC PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS
-export LIBS_SS MACRO_LIBS DONT_USE_CELLS SYNTH_DONT_USE CLOCK_GATE_CELL THREADS
+export LIBS_SS LIBS_FF MACRO_LIBS DONT_USE_CELLS SYNTH_DONT_USE CLOCK_GATE_CELL THREADS
 export FLOW_DIR SYNTH_DIR SYNTH_NETLIST
 
-KIT_SETTINGS := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(LIBS_SS) $(MACRO_LIBS) $(DONT_USE_CELLS) $(THREADS)
+KIT_SETTINGS := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(LIBS_SS) $(LIBS_FF) $(MACRO_LIBS) $(DONT_USE_CELLS) $(THREADS)
 LAYOUT_INPUTS := $(FLOW_MK_DIR)/common.tcl $(FLOW_MK_DIR)/settings.tcl
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place check-floorplan check-floorplan-selftest eqcheck picture flow-clean FORCE
+.PHONY: synth floorplan place cts route final gds check-floorplan check-floorplan-selftest equivalence picture flow-clean FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOW_DIR)/5_pdn.odb
 place: $(FLOW_DIR)/9_place.odb
-eqcheck: $(EQUIVALENCE_DIR)/passed
+cts: $(FLOW_DIR)/10_cts.odb
+route: $(FLOW_DIR)/11_route.odb
+final: $(FLOW_DIR)/12_final.odb
+gds: $(FINAL_GDS)
+equivalence: $(EQUIVALENCE_DIR)/passed
 
 # Run a step with its log, show the script's own report lines, and on a
 # failure the end of the log
@@ -100,6 +106,22 @@ $(eval $(call layout_stage,6_scan_swap,scan_swap.tcl,$(FLOW_DIR)/5_pdn.odb $(SYN
 $(eval $(call layout_stage,7_global,place_global.tcl,$(FLOW_DIR)/6_scan_swap.odb))
 $(eval $(call layout_stage,8_scan,scan_stitch.tcl,$(FLOW_DIR)/7_global.odb))
 $(eval $(call layout_stage,9_place,place.tcl,$(FLOW_DIR)/8_scan.odb $(SDC_FUNC)))
+$(eval $(call layout_stage,10_cts,cts.tcl,$(FLOW_DIR)/9_place.odb $(SDC_FUNC) $(LAYOUT_HOOK_FILES)))
+$(eval $(call layout_stage,11_route,route.tcl,$(FLOW_DIR)/10_cts.odb $(SDC_FUNC) $(LAYOUT_HOOK_FILES)))
+$(eval $(call layout_stage,12_final,final.tcl,$(FLOW_DIR)/11_route.odb $(SDC_FUNC)))
+
+# GDS: the routed DEF with the kit's cell layouts. The memory macros have
+# no layout in the kit and keep their LEF views.
+KIT_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+$(STAMP_DIR)/gds: FORCE $(FLOW_DIR)/12_final.odb
+	@$(STAMP) $@ $(FLOW_MK_DIR)/gds_merge.py $(FLOW_DIR)/12_final.def --value "$(KIT_SETTINGS) $(KIT_GDS)"
+
+$(FINAL_GDS): $(STAMP_DIR)/gds
+	$(call run_step,gds,$(GDS_PYTHON) $(FLOW_MK_DIR)/gds_merge.py $(FLOW_DIR)/12_final.def $@ \
+	    --top $(DESIGN_TOP) --tech $(KLAYOUT_TECH) --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+	    --gds $(KIT_GDS) --abstract 'fakeram_*' 'fakeregfile_*')
 
 # Pins are laid out by a script of ours from the macro stage's DEF
 PIN_SCRIPTS := $(FLOW_MK_DIR)/pins.py $(FLOW_MK_DIR)/defread.py

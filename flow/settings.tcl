@@ -37,3 +37,21 @@ set scan_chains 16
 set scan_column_width 5.0
 set scan_lockup_cell DLLx1_ASAP7_75t_R
 set sync_module tae_sync
+
+# Clock tree
+set clock_estimate_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_cluster_size 32
+set clock_max_skew 40
+
+# Timing repair
+set setup_margin 10
+set hold_margin 10
+
+# Routing: room kept free on each layer at global route
+set routing_adjustments {M2 0.5 M3 0.4 M4 0.3 M5 0.25 M6 0.2 M7 0.2}
+
+# Fill
+set fill_cells {FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL
+    FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL}

@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/synth/lynden_tae.v"
-def = "build/flow/9_place.def"
+def = "build/flow/12_final.def"
+gds = "build/flow/lynden_tae.gds"
 
 [[macro]]
 name = "fakeram_256x128"

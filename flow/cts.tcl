@@ -1,0 +1,99 @@
+# Clock tree synthesis and repair
+
+set kit_corners {slow fast}
+source $env(REPO_ROOT)/flow/common.tcl
+load_stage 9_place
+
+read_constraints $env(SDC_FUNC)
+set_wire_parasitics
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $env(DONT_USE_CELLS)
+
+# Estimate clock wires on M5, where the tree's upper levels run. The kit's
+# own clock figure is that of a far thinner wire and makes the tree too deep.
+set_wire_rc -clock -layer $clock_estimate_layer
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Put each clock mux just inside the south edge between its two clock pins,
+# so the functional and the scan clock reach the root on short wires
+proc place_near_pins {mux_name pin_names} {
+    global block dbu
+    set xs {}
+    foreach pin $pin_names {
+        set bterm [$block findBTerm $pin]
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set core [$block getCoreArea]
+    set y [expr {[$core yMin] + round(2.0 * $dbu)}]
+    foreach part {u_mux u_select} {
+        set inst [$block findInst "$mux_name.$part"]
+        if {$inst eq "NULL"} {
+            stage_error "clock mux cell $mux_name.$part is missing"
+        }
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+    }
+}
+place_near_pins u_core_clock_mux {core_clk scan_clk}
+place_near_pins u_ring_clock_mux {ring_clk}
+detailed_placement
+
+run_hook cts_setup
+
+# Build the core and ring trees below the clock muxes. The buffers are SLVT
+# to keep the insertion delay short; they are under 2% of the cells. The
+# skew bound keeps port registers near the mean arrival.
+clock_tree_synthesis \
+    -buf_list $clock_buffers \
+    -root_buf $clock_root_buffer \
+    -sink_clustering_size $clock_cluster_size \
+    -max_skew $clock_max_skew
+set_propagated_clock [all_clocks]
+
+# Read the constraints again with the tree in place, so port budgets count
+# from the mean arrival of the port registers
+set ::clock_tree_built 1
+read_constraints $env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+
+# Repair setup, then hold at both corners, and legalize
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+
+set placement_report $flow_dir/check_cts_placement.rpt
+if {[catch {check_placement -verbose -report_file_name $placement_report} message]} {
+    stage_error "placement after the tree is not legal: $message (see $placement_report)"
+}
+global_connect
+check_supplies
+
+# Report the tree and the timing at both corners
+estimate_parasitics -placement
+set timing_report $flow_dir/cts_timing.rpt
+report_clock_skew > $timing_report
+report_checks -path_delay max -group_path_count 10 -digits 1 >> $timing_report
+report_checks -path_delay min -group_path_count 5 -digits 1 >> $timing_report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing_report
+
+set lines [list \
+    "# After the clock tree, worst of SS and FF, estimated wires, propagated clocks" \
+    [format "setup_worst_slack_ps %.1f" [sta::worst_slack -max]] \
+    [format "setup_tns_ps %.1f" [sta::total_negative_slack -max]] \
+    [format "hold_worst_slack_ps %.1f" [sta::worst_slack -min]] \
+    "cells [dict get [area_figures] cells]" \
+    [format "utilization_pct %.1f" [expr {100 * [dict get [area_figures] utilization]}]]]
+set handle [open $flow_dir/cts_summary.rpt w]
+puts $handle [join $lines "\n"]
+close $handle
+foreach line $lines {
+    report $line
+}
+
+save_stage 10_cts
