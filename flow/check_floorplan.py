@@ -66,9 +66,13 @@ class Check:
                       f"{self.settings['die_width']:g} x {self.settings['die_height']:g}")
 
     def utilization(self):
+        """Cells and macros over the core. Taps, fillers and decaps (LEF classes
+        CORE WELLTAP and CORE SPACER) are left out, so a routed DEF gives the
+        figure of the placed one."""
         core = self.core()
         core_area = (core[2] - core[0]) * (core[3] - core[1])
-        cell_area = macro_area = 0.0
+        cell_area = macro_area = tap_area = fill_area = 0.0
+        fill_cells = 0
         for name, component in self.design.components.items():
             master = self.masters.get(component["master"])
             if master is None:
@@ -77,13 +81,20 @@ class Check:
             area = master["width"] * master["height"]
             if master["class"] == "BLOCK":
                 macro_area += area
-            elif component["master"] != self.settings["tap_cell"]:
+            elif master["subclass"] == "WELLTAP" or component["master"] == self.settings["tap_cell"]:
+                tap_area += area
+            elif master["subclass"] == "SPACER":
+                fill_area += area
+                fill_cells += 1
+            else:
                 cell_area += area
         used = (cell_area + macro_area) / core_area
         target = self.settings["utilization_target"]
         tolerance = self.settings["utilization_tolerance"]
         print(f"check: utilization {100 * used:.1f}% (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, "
               f"core {core_area:.0f} um2), target {100 * target:.0f}% +- {100 * tolerance:.0f}")
+        print(f"check: left out of it: taps {tap_area:.0f} um2 ({100 * (used + tap_area / core_area):.1f}% with them), "
+              f"{fill_cells} filler and decap cells {fill_area:.0f} um2")
         if abs(used - target) > tolerance:
             self.fail(f"utilization {100 * used:.1f}% is off the {100 * target:.0f}% target "
                       f"by more than {100 * tolerance:.0f} points")

@@ -12,6 +12,7 @@ class Def:
         self.nets = {}
         self.blockages = []
         self.rows = []
+        self.declared = {}
 
 
 def unescape(name):
@@ -41,7 +42,9 @@ def read_def(path, nets=False):
                 elif text.startswith(("COMPONENTS", "PINS", "BLOCKAGES")) or (
                     nets and text.startswith("NETS ")
                 ):
-                    section = text.split()[0]
+                    words = text.split()
+                    section = words[0]
+                    design.declared[section] = int(words[1])
                 continue
             if text.startswith("END " + section):
                 section = None
@@ -132,10 +135,11 @@ def read_lefs(paths):
                 elif words[0] == "TYPE" and layer and words[1] == "ROUTING" and layer not in layers:
                     layers.append(layer)
                 elif words[0] == "MACRO":
-                    master = {"width": 0.0, "height": 0.0, "class": "", "pins": {}}
+                    master = {"width": 0.0, "height": 0.0, "class": "", "subclass": "", "pins": {}}
                     masters[words[1]] = master
                 elif master is not None and words[0] == "CLASS" and not master["class"] and pin is None:
                     master["class"] = words[1]
+                    master["subclass"] = words[2] if len(words) > 2 and words[2] != ";" else ""
                 elif master is not None and words[0] == "SIZE":
                     master["width"], master["height"] = float(words[1]), float(words[3])
                 elif master is not None and words[0] == "PIN":
