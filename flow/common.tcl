@@ -130,6 +130,20 @@ proc read_constraints {sdc} {
     report "read [file tail $sdc]: every query matches"
 }
 
+# Read the constraints of both modes once the tree is built, so that
+# timing and repairs see the shift mode's checks as well as the functional
+# ones. The session is left in the functional mode.
+proc read_mode_constraints {} {
+    set ::clock_tree_built 1
+    set_mode func
+    read_constraints $::env(SDC_FUNC)
+    set_propagated_clock [all_clocks]
+    set_mode shift
+    read_constraints $::env(SDC_SHIFT)
+    set_propagated_clock [all_clocks]
+    set_mode func
+}
+
 # Sum the area of the cells, taps and fillers aside, and of the macros against the core
 proc area_figures {} {
     global tap_cell

@@ -54,13 +54,29 @@ clock_tree_synthesis \
     -max_skew $clock_max_skew
 set_propagated_clock [all_clocks]
 
-# Read the constraints again with the tree in place, so port budgets count
-# from the mean arrival of the port registers
-set ::clock_tree_built 1
-read_constraints $env(SDC_FUNC)
-set_propagated_clock [all_clocks]
+# Take out the buffer that the tree builder puts between each functional
+# clock pin and its mux. The mux stands a few microns from the pin, so the
+# buffer only adds insertion delay.
+set pin_buffers {}
+foreach port {core_clk ring_clk} {
+    foreach iterm [[$block findNet $port] getITerms] {
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            lappend pin_buffers [$inst getName]
+        }
+    }
+}
+if {[llength $pin_buffers]} {
+    remove_buffers {*}$pin_buffers
+    report "removed [llength $pin_buffers] buffers between clock pins and their muxes"
+}
 
-# Repair setup, then hold at both corners, and legalize
+# Read the constraints again with the tree in place, so port budgets count
+# from the mean arrival of the port registers, and add the shift mode,
+# whose ports and paths between the ring and core trees need hold repair
+read_mode_constraints
+
+# Repair setup, then hold in both modes at both corners, and legalize
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin

@@ -4,9 +4,7 @@ set kit_corners {slow fast}
 source $env(REPO_ROOT)/flow/common.tcl
 load_stage 11_route
 
-set ::clock_tree_built 1
-read_constraints $env(SDC_FUNC)
-set_propagated_clock [all_clocks]
+read_mode_constraints
 
 # Fill the rows with fillers of each Vt, tie them to the rails and check
 # the placement

@@ -47,7 +47,7 @@ LOG_DIR := $(FLOW_DIR)/logs
 STAMP_DIR := $(FLOW_DIR)/stamps
 STAMP := python3 $(FLOW_MK_DIR)/stamp.py
 
-export REPO_ROOT DESIGN_TOP SDC_FUNC PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS
+export REPO_ROOT DESIGN_TOP SDC_FUNC SDC_SHIFT PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS
 export LIBS_SS LIBS_FF MACRO_LIBS DONT_USE_CELLS SYNTH_DONT_USE CLOCK_GATE_CELL THREADS
 export FLOW_DIR SYNTH_DIR SYNTH_NETLIST
 
@@ -106,9 +106,9 @@ $(eval $(call layout_stage,6_scan_swap,scan_swap.tcl,$(FLOW_DIR)/5_pdn.odb $(SYN
 $(eval $(call layout_stage,7_global,place_global.tcl,$(FLOW_DIR)/6_scan_swap.odb))
 $(eval $(call layout_stage,8_scan,scan_stitch.tcl,$(FLOW_DIR)/7_global.odb))
 $(eval $(call layout_stage,9_place,place.tcl,$(FLOW_DIR)/8_scan.odb $(SDC_FUNC)))
-$(eval $(call layout_stage,10_cts,cts.tcl,$(FLOW_DIR)/9_place.odb $(SDC_FUNC) $(LAYOUT_HOOK_FILES)))
-$(eval $(call layout_stage,11_route,route.tcl,$(FLOW_DIR)/10_cts.odb $(SDC_FUNC) $(LAYOUT_HOOK_FILES)))
-$(eval $(call layout_stage,12_final,final.tcl,$(FLOW_DIR)/11_route.odb $(SDC_FUNC)))
+$(eval $(call layout_stage,10_cts,cts.tcl,$(FLOW_DIR)/9_place.odb $(SDC_FUNC) $(SDC_SHIFT) $(LAYOUT_HOOK_FILES)))
+$(eval $(call layout_stage,11_route,route.tcl,$(FLOW_DIR)/10_cts.odb $(SDC_FUNC) $(SDC_SHIFT) $(LAYOUT_HOOK_FILES)))
+$(eval $(call layout_stage,12_final,final.tcl,$(FLOW_DIR)/11_route.odb $(SDC_FUNC) $(SDC_SHIFT)))
 
 # GDS: the routed DEF with the kit's cell layouts. The memory macros have
 # no layout in the kit and keep their LEF views.

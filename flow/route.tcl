@@ -4,9 +4,7 @@ set kit_corners {slow fast}
 source $env(REPO_ROOT)/flow/common.tcl
 load_stage 10_cts
 
-set ::clock_tree_built 1
-read_constraints $env(SDC_FUNC)
-set_propagated_clock [all_clocks]
+read_mode_constraints
 set_wire_parasitics
 set_dont_use $env(DONT_USE_CELLS)
 

@@ -34,7 +34,9 @@ def main():
         if not os.path.isfile(path):
             print(f"stamp: input {path} is missing", file=sys.stderr)
             return 1
-        digest.update(b"file\0" + path.encode() + b"\0")
+        # Hash the file's name without its folder, so a result folder can be
+        # moved without making its stages stale
+        digest.update(b"file\0" + os.path.basename(path).encode() + b"\0")
         with open(path, "rb") as handle:
             for block in iter(lambda: handle.read(1 << 20), b""):
                 digest.update(block)
