@@ -340,9 +340,27 @@ Clock gating is used throughout, through ``tae_clock_gate`` on the ICG cell, who
 Floorplan
 ---------
 
-The outline is a 2:1 rectangle. The trial die is 312 x 156 um, from an estimate of 8,600 um2 of cells and 17,420 um2 of macros at 54% utilization. The outline is recomputed from the measured area at RTL freeze and then fixed.
+The outline is a 2:1 rectangle of 379.08 x 189.54 um, fixed at the RTL freeze. It was derived from the first routed layout (runs, record "First full pass"), whose netlist differs from the frozen RTL only in the threshold voltage of the two clock mux cells:
 
-The 84 um tall macros fit only one deep in 156 um, so the macros stand in two rows along the north and south edges, and a horizontal spine between them carries the pipeline from west to east. Macros keep the orientations R0 and MY, so their M4 pins stay on track, and each pair is mirrored so that both macros face a shared pin channel of 10 to 12 um.
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - standard cells after clock tree, repair and routing
+     - 20,424 um2
+   * - tap cells
+     - 288 um2
+   * - macros (8 fakeram_256x128, 8 fakeram_256x64, 2 fakeregfile_128x64)
+     - 17,416 um2
+   * - total
+     - 38,128 um2
+   * - core area at 54% utilization
+     - 70,606 um2
+
+The core lies 1.08 um (four rows) inside the die on every side, so a die of height H needs (2H - 2.16)(H - 2.16) = 70,606 um2, which gives H = 189.51 um. Rounded up to whole rows of 0.27 um and sites of 0.054 um, the die is 379.08 x 189.54 um (71,851 um2), the core 376.92 x 187.38 um (70,627 um2), and the measured area fills 54.0% of it. Fillers and decap cells are not counted. The plan's trial die was 312 x 156 um, from an estimate of 8,600 um2 of cells, half of what was built.
+
+The 84 um tall macros fit only one deep in 189.5 um, so the macros stand in two rows along the north and south edges, and a horizontal spine between them carries the pipeline from west to east. Macros keep the orientations R0 and MY, so their M4 pins stay on track, and each pair is mirrored so that both macros face a shared pin channel of 10 to 12 um.
 
 .. list-table::
    :header-rows: 1

@@ -1,8 +1,9 @@
 # Lynden-TAE layout settings
 
-# Floorplan
-set die_width 368.0
-set die_height 184.0
+# Floorplan: the outline is fixed since the RTL freeze, and its derivation
+# is in the specification's floorplan section
+set die_width 379.08
+set die_height 189.54
 set core_margin 1.08
 set utilization_target 0.54
 set utilization_tolerance 0.04
@@ -52,6 +53,10 @@ set hold_margin 10
 # Routing: room kept free on each layer at global route
 set routing_adjustments {M2 0.5 M3 0.4 M4 0.3 M5 0.25 M6 0.2 M7 0.2}
 
-# Fill
-set fill_cells {FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL
-    FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL}
+# Fill: decap cells in the wide gaps, fillers in the rest
+set fill_cells {}
+foreach vt {L R SL} {
+    foreach fill {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${fill}_ASAP7_75t_$vt
+    }
+}
