@@ -14,17 +14,17 @@ SIGNOFF_DIR := build/signoff
 
 help:
 	@echo "make ci          what continuous integration runs"
-	@echo "make bench       bench, mutants and lock through sign-off"
+	@echo "make bench       bench, coverage, mutants and lock through sign-off"
 	@echo "make place       synthesis and layout through legal placement"
 	@echo "make equivalence placed netlist against the RTL"
 	@echo "make early       sign-off's early checks on the placed design"
 	@echo "make model       Murphi models (outside CI)"
 
-# Bench on the RTL, mutants and the lock, as sign-off judges them
+# Bench on the RTL, its coverage, mutants and the lock, as sign-off judges them
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_DIR)/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_DIR)/bench
 
-# Quick bench without mutants, while working
+# Quick bench without coverage or mutants, while working
 bench-quick:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_DIR)/bench-quick
 

@@ -56,7 +56,7 @@ The plan was reviewed before design work against the requirements alone, by work
      - All 512 entries are posted on one counter, the 513th post stalls the ingress, and the atomic behind it, whose completion would release the list, never enters.
      - medium
      - A post that finds the table full gets an error response on rsp0, and the ingress keeps flowing.
-     - ``counters`` (post to the full table, then the atomic whose completion releases it); ``random`` seed 1 fills the table past its size
+     - ``atomics`` (post to the full table, then the atomic whose completion releases it); ``random`` seed 1 fills the table past its size
    * - D10
      - Two misses update one tag row two edges apart, and the second row, built from a copy read before the first write, undoes the first tag change.
      - high
@@ -81,7 +81,7 @@ The plan was reviewed before design work against the requirements alone, by work
      - The plan both answered a post to a full table with an error and stopped the ingress on it. Stopping deadlocks when the atomic behind the post would release the full list.
      - high
      - The ingress never stops for a full table; the post is answered with status 3.
-     - ``counters`` (as D9)
+     - ``atomics`` (as D9)
    * - D15
      - Two core resets in a row return the generation bit to its old value, so a fill requested before the first reset matches a new request with the same id.
      - high
@@ -96,4 +96,4 @@ The plan was reviewed before design work against the requirements alone, by work
      - The head's threshold is only in the descriptor macro, so every update of a counter with a list needs a descriptor read, and with releases that is three reads per edge against two banks.
      - high
      - Each counter row keeps a lower bound on the distance to the head's threshold, and the descriptor is read only when the bound is reached or the head changes. Successive entries of a list alternate between banks where possible.
-     - ``random`` and ``workload`` (completions to counters that have lists)
+     - ``counters`` and ``random`` (completions to counters that have lists); ``workload`` (an event per edge to counters that have lists, at two atomics per cycle)

@@ -386,7 +386,8 @@ module tae_tb;
 
   // Test mode
 
-  // Stop the functional clocks low before test_mode changes, so that no domain sees a short pulse
+  // Stop the functional clocks low before test_mode changes, so that no domain sees a short pulse. Once
+  // test_mode is high they run again, and the clock muxes must keep them out of both domains.
   task automatic enter_test_mode();
     settle();
     functional_clocks = 1'b0;
@@ -396,12 +397,14 @@ module tae_tb;
     #5.0;
     scan_clock_on = 1'b1;
     ring.wait_edges(4);
-    $display("bench: test mode, both domains on scan_clk, at cycle %0d", cycle);
+    functional_clocks = 1'b1;
+    $display("bench: test mode, both domains on scan_clk while core_clk and ring_clk run, at cycle %0d", cycle);
   endtask
 
   // Come back to the functional clocks through a core reset
   task automatic leave_test_mode();
     settle();
+    functional_clocks = 1'b0;
     scan_clock_on = 1'b0;
     #20.0;
     test_mode = 1'b0;
@@ -669,6 +672,9 @@ module tae_tb;
     verifier.report_window("bench: workload window");
     rate = real'(verifier.window_responses) / 400.0;
     $display("FIGURE atomics_per_cycle %0.3f", rate);
+    if (verifier.window_responses < 800)
+      fail($sformatf("%0d responses in the 400-cycle window, short of the peak of 2 atomics per cycle",
+                     verifier.window_responses));
     $display("FIGURE power_from_ns %0.3f", verifier.window_from_time);
     $display("FIGURE power_to_ns %0.3f", verifier.window_to_time);
 
@@ -746,6 +752,9 @@ module tae_tb;
     longint latency;
     longint worst;
     real interval;
+    logic [47:0] cold;
+    int offset;
+    int trial;
 
     chain_word = word_address(1, 9, 20);
     for (int i = 0; i < 12; i++) words.push_back(word_address(i % 4, 10 + i, 20));
@@ -767,6 +776,7 @@ module tae_tb;
     settle();
     interval = real'(verifier.answer_cycle(chain[63].tag) - verifier.answer_cycle(chain[0].tag)) / 63.0;
     $display("FIGURE chain_interval_cycles %0.3f", interval);
+    if (interval > 2.0) fail($sformatf("dependent chain runs one atomic every %0.3f cycles, above 2", interval));
 
     // Same word back to back on lane A, one to four commands apart, every opcode
     for (int spacing = 1; spacing <= 4; spacing++) begin
@@ -806,6 +816,48 @@ module tae_tb;
     send_event(25, 1, start + 30);
     settle();
 
+    // Cold word twice on lane A, accepted at consecutive edges
+    trial = 0;
+    for (int i = 0; i < 8; i++) begin
+      cold = word_address(trial % 4, 100 + trial, 22);
+      start = cycle + 8;
+      send(random_atomic(cold), start);
+      send(random_atomic(cold), start);
+      settle();
+      trial++;
+    end
+
+    // Cold word on both lanes, the release reaching lane B up to two edges either side of the command
+    calibrate(offset);
+    for (int delta = -2; delta <= 2; delta++) begin
+      cold = word_address(trial % 4, 100 + trial, 22);
+      send(random_atomic_posted(26, verifier.count_of(26) + 32'd1, cold));
+      settle();
+      start = cycle + 20;
+      send(random_atomic(cold), start);
+      send_event(26, 1, start + delta - offset);
+      settle();
+      trial++;
+    end
+
+    // A miss, a release that follows it on lane B, and a third atomic to the word accepted at every
+    // edge around the fill, so that one of them looks up the word while the release's write is buffered.
+    // The host answers every fill after exactly four edges here, so the fill's edge stays fixed.
+    host.fill_delay_max = 4;
+    for (int gap = 4; gap <= 20; gap++) begin
+      cold = word_address(trial % 4, 100 + trial, 22);
+      send(random_atomic_posted(27, verifier.count_of(27) + 32'd1, cold));
+      settle();
+      start = cycle + 20;
+      send(random_atomic(cold), start);
+      send_event(27, 1, start + 5 - offset);
+      send(random_atomic(cold), start + gap);
+      settle();
+      trial++;
+    end
+    host.fill_delay_max = 24;
+    $display("bench: %0d cold-word trials done", trial);
+
     // Uncontended hits, one at a time
     worst = 0;
     foreach (latency_words[i]) begin
@@ -816,6 +868,7 @@ module tae_tb;
       if (latency > worst) worst = latency;
     end
     $display("FIGURE hit_latency_cycles %0d", worst);
+    if (worst > 9) fail($sformatf("hit latency of %0d edges, above 9", worst));
     check_registers(1'b1);
   endtask
 
@@ -904,9 +957,40 @@ module tae_tb;
     settle();
   endtask
 
+  // Make more heads of one register file due at once than its merge buffer holds, while an event and two
+  // completions to other counters of that file arrive at every edge. Rows leave with their visits
+  // waiting and must come back, although every row that no walk holds is in use at almost every edge.
+  task automatic counter_evictions();
+    logic [47:0] words[$];
+    int lists[$];
+    longint start;
+    for (int i = 0; i < 32; i++) words.push_back(word_address(i % 4, 200 + i / 4, 74));
+    warm(words);
+    settle();
+    for (int parity = 0; parity < 2; parity++) begin
+      lists.delete();
+      for (int c = 0; c < 10; c++) lists.push_back(130 + 2 * c + parity);
+      foreach (lists[c])
+        for (int k = 0; k < 16; k++)
+          send(completing(posted(lists[c], verifier.count_of(lists[c]) + 32'd1, OP_FETCH_ADD, words[(c + k) % 32],
+                                 64'(k)), 170 + parity));
+      settle();
+      start = cycle + 8;
+      foreach (lists[c]) send_event(lists[c], 1, start + c);
+      for (int k = lists.size(); k < 300; k++) send_event(174 + parity, 1, start + k);
+      for (int k = 0; k < 300; k++)
+        send(completing(atomic(OP_FETCH_ADD, words[k % 32], 64'(k)), 172 + parity), start + k);
+      settle();
+      $display("bench: %0d lists of counters with parity %0d released under completions", lists.size(), parity);
+    end
+    read_back(words);
+    settle();
+  endtask
+
   task automatic test_counters();
     run_directed("tests/cases/counters.hex");
     counter_walks();
+    counter_evictions();
   endtask
 
   // Edges from a release's event to its response, less those from a command to its response
@@ -1068,6 +1152,27 @@ module tae_tb;
       end
     end
     $display("bench: victim hit while the bank streams done");
+
+    // Evict words of a full set while the north port takes nothing, so that a fill read of a word
+    // queues behind the writeback of that word
+    for (int round = 0; round < 4; round++) begin
+      set_words = '{word_address(trial % 4, 20 + trial, 52), word_address(trial % 4, 20 + trial, 53),
+                    word_address(trial % 4, 20 + trial, 54)};
+      warm('{set_words[0], set_words[1]});
+      settle();
+      host.hold_requests = 1'b1;
+      send(random_atomic(set_words[2]));
+      send(random_atomic(set_words[round % 2]));
+      if (round >= 2) send(random_atomic(stream_words[round]));
+      send(random_atomic(set_words[1 - round % 2]));
+      wait_cycles(60);
+      host.hold_requests = 1'b0;
+      settle();
+      read_back(set_words);
+      settle();
+      trial++;
+    end
+    $display("bench: fills behind writebacks of the same set done");
     check_registers(1'b0);
     miss_queue_order();
   endtask
@@ -1281,6 +1386,7 @@ module tae_tb;
     logic [31:0] value;
     logic [31:0] held;
     int limit;
+    longint reads_before;
 
     for (int i = 0; i < 32; i++) pool.push_back(word_address(i % 4, 30 + i / 4, 80));
     warm(pool);
@@ -1390,6 +1496,27 @@ module tae_tb;
     core_reset_rise();
     wait_core_running();
     read_back(set_words);
+    settle();
+
+    // Two full core resets with fills held, then a miss to one of the same words and one to another
+    // word. No request may leave until the old fills have come back.
+    cold.delete();
+    for (int i = 0; i < 4; i++) cold.push_back(word_address(i, 40, 96));
+    host.hold_fills = 1'b1;
+    foreach (cold[i]) send(random_atomic(cold[i]));
+    wait_cycles(100);
+    if (host.outstanding_reads() < 4) fail("fewer than four fills outstanding before two resets");
+    core_reset();
+    core_reset();
+    reads_before = host.reads_accepted;
+    send(random_atomic(cold[0]));
+    send(random_atomic(word_address(1, 41, 96)));
+    wait_cycles(100);
+    if (host.reads_accepted != reads_before)
+      fail("fill read sent while fills from before two core resets were outstanding");
+    host.hold_fills = 1'b0;
+    settle();
+    read_back(cold);
     settle();
 
     // Reset in mid-traffic
