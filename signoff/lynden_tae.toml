@@ -31,3 +31,71 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched into 16 chains after global placement"
+
+# Structure
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from the ring clock tree to the core clock tree"
+
+[[allow]]
+what = "unread_input"
+names = ["cmd_data[246]", "cmd_data[247]", "cmd_data[248]", "cmd_data[249]", "cmd_data[250]",
+         "cmd_data[251]", "cmd_data[252]", "cmd_data[253]", "cmd_data[254]", "cmd_data[255]"]
+reason = "bits 255 to 246 of the command word are reserved and ignored (interface specification, command format)"
+
+# Crossings
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_reset.u_core_sync.stage1"]
+modes = ["func"]
+reason = "the core reset pin is asynchronous and enters through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_reset.u_ring_in_core_sync.stage1", "u_reset.u_ring_sync.stage1"]
+modes = ["func"]
+reason = "the ring reset pin is asynchronous; it enters the ring domain through a synchronizer, and the core through another, which tells a power-on reset apart"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset.core_rst_q"]
+modes = ["func"]
+reason = "the registered core reset is seen by the ring node through a two-flop synchronizer, which holds the initializing status bit"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_config_crossing.acknowledge", "u_ring.u_config_crossing.request",
+        "u_ring.u_status_crossing.acknowledge", "u_ring.u_status_crossing.request"]
+reason = "request and acknowledge toggles of the configuration and status crossings, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_config_crossing.held"]
+reason = "configuration held in the ring domain while its request toggle crosses; the core takes it only when the synchronized request differs from its acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_status_crossing.held"]
+reason = "status held in the core domain while its request toggle crosses; the ring node takes it only when the synchronized request differs from its acknowledge"
+
+# Coverage
+
+[[coverage.exclude]]
+module = "tae_alu"
+text = ["default: new_value = old_value;"]
+reason = "the ingress answers opcodes 10 to 15 with status 1, so only the ten defined opcodes reach a lane"
+
+[[coverage.exclude]]
+module = "tae_cache"
+text = ["default: engine_state <= ENGINE_IDLE;"]
+reason = "the north engine leaves reset idle and only ever loads its five named states"
+
+[[coverage.exclude]]
+module = "tae_scoreboard"
+text = ["default: state[e] <= ENTRY_READY;"]
+reason = "the cache codes every lookup outcome as one of the five named outcomes"
