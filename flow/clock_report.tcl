@@ -1,6 +1,10 @@
 # Clock tree report
 
+# The insertion delay plan holds for the functional clocks. scan_clk shifts
+# at 100 MHz through the same trees from a pin further away, and its
+# insertion delay is reported only.
 set insertion_limit 300.0
+set insertion_clocks {core_clk ring_clk}
 set port_spread_share 0.05
 set check_corner ss
 
@@ -276,7 +280,7 @@ if {[catch {
                     lassign [spread $values] least mean most
                     report [format "%s at %s, %s: %d sinks, insertion min %.1f mean %.1f max %.1f ps, skew %.1f ps" \
                         $clock $corner $kind [llength $values] $least $mean $most [expr {$most - $least}]]
-                    if {$corner eq $check_corner && $most > $insertion_limit} {
+                    if {$corner eq $check_corner && $clock in $insertion_clocks && $most > $insertion_limit} {
                         fail [format "%s at %s: %s insertion delay reaches %.1f ps, above %.0f ps" \
                             $clock $corner $kind $most $insertion_limit]
                     }
