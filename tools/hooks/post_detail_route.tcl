@@ -2,8 +2,11 @@
 
 # Repair setup, hold and slew on extracted wires, route the changed nets
 # again and undo any round that loses. OpenROAD has no command for this.
+# The slew repair takes in the scan enable's tree, which both modes hold
+# constant.
 repair_routed_timing \
     -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] \
+    -design_args [list -case_ports] \
     -setup_margin 5 \
     -hold_margin 5 \
     -route_args [list -output_drc $::flow_dir/route_drc.rpt]
