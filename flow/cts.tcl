@@ -16,19 +16,19 @@ set_wire_rc -clock -layer $clock_estimate_layer
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Put each clock mux just inside the south edge between its two clock pins,
-# so the functional and the scan clock reach the root on short wires
+# Put each clock mux just inside the south edge between its clock pins, so
+# both clocks reach the root on short wires. The muxes are fixed and kept
+# as they are, SLVT, because every register's insertion delay passes them.
+proc pin_x {name} {
+    global block
+    set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+    return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
 proc place_near_pins {mux_name pin_names} {
     global block dbu
-    set xs {}
-    foreach pin $pin_names {
-        set bterm [$block findBTerm $pin]
-        set box [[lindex [$bterm getBPins] 0] getBBox]
-        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-    }
+    set xs [lmap pin $pin_names {pin_x $pin}]
     set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
-    set core [$block getCoreArea]
-    set y [expr {[$core yMin] + round(2.0 * $dbu)}]
+    set y [expr {[[$block getCoreArea] yMin] + round(2.0 * $dbu)}]
     foreach part {u_mux u_select} {
         set inst [$block findInst "$mux_name.$part"]
         if {$inst eq "NULL"} {
@@ -41,6 +41,11 @@ proc place_near_pins {mux_name pin_names} {
 place_near_pins u_core_clock_mux {core_clk scan_clk}
 place_near_pins u_ring_clock_mux {ring_clk}
 detailed_placement
+foreach mux {u_core_clock_mux u_ring_clock_mux} {
+    set inst [$block findInst "$mux.u_mux"]
+    $inst setPlacementStatus FIRM
+    set_dont_touch [get_cells "$mux.u_mux"]
+}
 
 run_hook cts_setup
 
@@ -54,22 +59,29 @@ clock_tree_synthesis \
     -max_skew $clock_max_skew
 set_propagated_clock [all_clocks]
 
-# Take out the buffer that the tree builder puts between each functional
-# clock pin and its mux. The mux stands a few microns from the pin, so the
-# buffer only adds insertion delay.
-set pin_buffers {}
-foreach port {core_clk ring_clk} {
+# Give each clock pin one small SLVT buffer beside it, in place of the
+# large root buffer that the tree builder puts between the pin and its
+# mux, which only adds insertion delay. scan_clk gets its buffer here too,
+# since the tree builder does not treat it in the functional mode.
+set core_y [[$block getCoreArea] yMin]
+foreach port {core_clk ring_clk scan_clk} {
+    set pin_buffers {}
     foreach iterm [[$block findNet $port] getITerms] {
         set inst [$iterm getInst]
         if {[string match BUF* [[$inst getMaster] getName]]} {
             lappend pin_buffers [$inst getName]
         }
     }
+    if {[llength $pin_buffers]} {
+        remove_buffers {*}$pin_buffers
+    }
+    set location [list [expr {double([pin_x $port]) / $dbu}] [expr {double($core_y) / $dbu + 0.6}]]
+    set buffer [insert_buffer -net $port -buffer_cell $clock_pin_buffer -location $location \
+        -buffer_name ${port}_pin_buffer -net_name ${port}_buffered]
+    set_dont_touch $buffer
 }
-if {[llength $pin_buffers]} {
-    remove_buffers {*}$pin_buffers
-    report "removed [llength $pin_buffers] buffers between clock pins and their muxes"
-}
+detailed_placement
+report "one $clock_pin_buffer at each clock pin"
 
 # Read the constraints again with the tree in place, so port budgets count
 # from the mean arrival of the port registers, and add the shift mode,
@@ -78,7 +90,7 @@ read_mode_constraints
 
 # Repair setup, then hold in both modes at both corners, and legalize
 estimate_parasitics -placement
-repair_design
+repair_design -case_ports
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

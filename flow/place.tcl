@@ -18,7 +18,24 @@ global_placement -timing_driven -density $place_density
 # legalize
 estimate_parasitics -placement
 buffer_ports
-repair_design
+
+# Keep every port buffer through the later repairs, which may otherwise
+# take one out, and build the scan enable's tree, which is held constant in
+# both modes and so is left alone unless asked for
+set port_buffers {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} continue
+    set inst [[lindex $iterms 0] getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend port_buffers [$inst getName]
+    }
+}
+set_dont_touch [get_cells $port_buffers]
+report "kept [llength $port_buffers] port buffers"
+repair_design -case_ports
 detailed_placement
 improve_placement
 

@@ -22,7 +22,7 @@ global_route -congestion_report_file $congestion_report -verbose
 # Repair timing on the global routes, then route the changed nets again
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design -case_ports
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -45,6 +45,7 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BU
 set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_cluster_size 32
 set clock_max_skew 40
+set clock_pin_buffer BUFx6f_ASAP7_75t_SL
 
 # Timing repair
 set setup_margin 10
