@@ -1,10 +1,14 @@
 include = "signoff/lynden_tae.limits.toml"
 design = "design.json"
 
+# The layout's results; -D flow=FOLDER judges another run's
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/lynden_tae.v"
-def = "build/flow/12_final.def"
-gds = "build/flow/lynden_tae.gds"
+synth = "$flow/synth/lynden_tae.v"
+def = "$flow/12_final.def"
+gds = "$flow/lynden_tae.gds"
 
 [[macro]]
 name = "fakeram_256x128"
@@ -44,6 +48,12 @@ what = "unread_input"
 names = ["cmd_data[246]", "cmd_data[247]", "cmd_data[248]", "cmd_data[249]", "cmd_data[250]",
          "cmd_data[251]", "cmd_data[252]", "cmd_data[253]", "cmd_data[254]", "cmd_data[255]"]
 reason = "bits 255 to 246 of the command word are reserved and ignored (interface specification, command format)"
+
+[[allow]]
+what = "constant_output"
+names = ["rsp0_data[87]", "rsp0_data[88]", "rsp0_data[89]", "rsp0_data[90]", "rsp0_data[91]", "rsp0_data[92]", "rsp0_data[93]", "rsp0_data[94]", "rsp0_data[95]",
+         "rsp1_data[84]", "rsp1_data[85]", "rsp1_data[86]", "rsp1_data[87]", "rsp1_data[88]", "rsp1_data[89]", "rsp1_data[90]", "rsp1_data[91]", "rsp1_data[92]", "rsp1_data[93]", "rsp1_data[94]", "rsp1_data[95]"]
+reason = "bits 95 to 88 of a response are reserved and zero, bit 87 names the stream (0 on rsp0, 1 on rsp1), and rsp1 carries only released atomics, whose status is always 0 (interface specification, response format)"
 
 # Crossings
 
@@ -99,3 +109,9 @@ reason = "the north engine leaves reset idle and only ever loads its five named 
 module = "tae_scoreboard"
 text = ["default: state[e] <= ENTRY_READY;"]
 reason = "the cache codes every lookup outcome as one of the five named outcomes"
+
+# Registers that synthesis joined
+
+[[retimed]]
+registers = ["u_cache.data_sram*u_write_buffer*", "u_cache.bank_stop*", "u_cache.reserved_data*"]
+reason = "synthesis joins the write buffers' key bits with the equal bits of the held lookup sets, and the bank stops and reservation words with registers equal to them from reset; make equivalence proves the netlist equal to the RTL"
