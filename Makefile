@@ -18,6 +18,9 @@ help:
 	@echo "make place       synthesis and layout through legal placement"
 	@echo "make equivalence placed netlist against the RTL"
 	@echo "make early       sign-off's early checks on the placed design"
+	@echo "make gds         the whole layout to GDS"
+	@echo "make signoff     the whole layout, sign-off run and own checks"
+	@echo "make checks      own checks of the routed design"
 	@echo "make model       Murphi models (outside CI)"
 
 # Bench on the RTL, its coverage, mutants and the lock, as sign-off judges them
@@ -38,3 +41,9 @@ model-selftest:
 
 ci: bench model-selftest check-floorplan-selftest place check-floorplan equivalence early
 	@echo "ci: all steps passed"
+
+# The whole layout, the whole sign-off run and the project's own checks.
+# Four cores keep the sign-off run within the machine's memory.
+signoff: gds
+	signoff run $(SIGNOFF_CONFIG) -j 4 --out $(SIGNOFF_DIR)/lynden_tae
+	$(MAKE) --no-print-directory checks

@@ -130,18 +130,12 @@ proc read_constraints {sdc} {
     report "read [file tail $sdc]: every query matches"
 }
 
-# Read the constraints of both modes once the tree is built, so that
-# timing and repairs see the shift mode's checks as well as the functional
-# ones. The session is left in the functional mode.
-proc read_mode_constraints {} {
+# Read the functional constraints again once the tree is built, so port
+# budgets count from the mean clock arrival of the port registers
+proc read_tree_constraints {sdc} {
     set ::clock_tree_built 1
-    set_mode func
-    read_constraints $::env(SDC_FUNC)
+    read_constraints $sdc
     set_propagated_clock [all_clocks]
-    set_mode shift
-    read_constraints $::env(SDC_SHIFT)
-    set_propagated_clock [all_clocks]
-    set_mode func
 }
 
 # Sum the area of the cells, taps and fillers aside, and of the macros against the core

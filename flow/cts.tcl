@@ -83,12 +83,10 @@ foreach port {core_clk ring_clk scan_clk} {
 detailed_placement
 report "one $clock_pin_buffer at each clock pin"
 
-# Read the constraints again with the tree in place, so port budgets count
-# from the mean arrival of the port registers, and add the shift mode,
-# whose ports and paths between the ring and core trees need hold repair
-read_mode_constraints
+# Read the constraints again with the tree in place
+read_tree_constraints $env(SDC_FUNC)
 
-# Repair setup, then hold in both modes at both corners, and legalize
+# Repair setup, then hold at both corners, and legalize
 estimate_parasitics -placement
 repair_design -case_ports
 repair_timing -setup -setup_margin $setup_margin
@@ -111,7 +109,7 @@ report_checks -path_delay min -group_path_count 5 -digits 1 >> $timing_report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing_report
 
 set lines [list \
-    "# After the clock tree, worst of SS and FF, estimated wires, propagated clocks" \
+    "# After the clock tree, functional mode, worst of SS and FF, estimated wires, propagated clocks" \
     [format "setup_worst_slack_ps %.1f" [sta::worst_slack -max]] \
     [format "setup_tns_ps %.1f" [sta::total_negative_slack -max]] \
     [format "hold_worst_slack_ps %.1f" [sta::worst_slack -min]] \

@@ -4,7 +4,7 @@ set kit_corners {slow fast}
 source $env(REPO_ROOT)/flow/common.tcl
 load_stage 11_route
 
-read_mode_constraints
+read_tree_constraints $env(SDC_FUNC)
 
 # Fill the rows with fillers of each Vt, tie them to the rails and check
 # the placement
@@ -44,7 +44,7 @@ if {[file exists $drc_report]} {
 
 set area [area_figures]
 set lines [list \
-    "# Routed and extracted, worst of SS and FF, propagated clocks" \
+    "# Routed and extracted, functional mode, worst of SS and FF, propagated clocks" \
     [format "setup_worst_slack_ps %.1f" [sta::worst_slack -max]] \
     [format "setup_tns_ps %.1f" [sta::total_negative_slack -max]] \
     [format "hold_worst_slack_ps %.1f" [sta::worst_slack -min]] \

@@ -106,9 +106,10 @@ $(eval $(call layout_stage,6_scan_swap,scan_swap.tcl,$(FLOW_DIR)/5_pdn.odb $(SYN
 $(eval $(call layout_stage,7_global,place_global.tcl,$(FLOW_DIR)/6_scan_swap.odb))
 $(eval $(call layout_stage,8_scan,scan_stitch.tcl,$(FLOW_DIR)/7_global.odb))
 $(eval $(call layout_stage,9_place,place.tcl,$(FLOW_DIR)/8_scan.odb $(SDC_FUNC)))
-$(eval $(call layout_stage,10_cts,cts.tcl,$(FLOW_DIR)/9_place.odb $(SDC_FUNC) $(SDC_SHIFT) $(LAYOUT_HOOK_FILES)))
-$(eval $(call layout_stage,11_route,route.tcl,$(FLOW_DIR)/10_cts.odb $(SDC_FUNC) $(SDC_SHIFT) $(LAYOUT_HOOK_FILES)))
-$(eval $(call layout_stage,12_final,final.tcl,$(FLOW_DIR)/11_route.odb $(SDC_FUNC) $(SDC_SHIFT)))
+$(eval $(call layout_stage,10_cts,cts.tcl,$(FLOW_DIR)/9_place.odb $(SDC_FUNC) $(LAYOUT_HOOK_FILES)))
+$(eval $(call layout_stage,10_shift_hold,shift_hold.tcl,$(FLOW_DIR)/10_cts.odb $(SDC_SHIFT)))
+$(eval $(call layout_stage,11_route,route.tcl,$(FLOW_DIR)/10_shift_hold.odb $(SDC_FUNC) $(LAYOUT_HOOK_FILES)))
+$(eval $(call layout_stage,12_final,final.tcl,$(FLOW_DIR)/11_route.odb $(SDC_FUNC)))
 
 # GDS: the routed DEF with the kit's cell layouts. The memory macros have
 # no layout in the kit and keep their LEF views.
@@ -167,9 +168,9 @@ flow-clean:
 
 FORCE:
 
-# Layout picture for the documents, drawn by OpenROAD from the placed DEF
-PICTURE_FILE ?= $(REPO_ROOT)/doc/images/placed.png
-picture: $(FLOW_DIR)/9_place.odb
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/9_place.def PICTURE_FILE=$(PICTURE_FILE) \
+# Layout picture for the documents, drawn by OpenROAD from the routed DEF
+PICTURE_FILE ?= $(REPO_ROOT)/doc/images/routed.png
+picture: $(FLOW_DIR)/12_final.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/12_final.def PICTURE_FILE=$(PICTURE_FILE) \
 	    PICTURE_RESOLUTION=0.5 openroad -exit -no_splash $(FLOW_MK_DIR)/picture.tcl > $(LOG_DIR)/picture.log 2>&1
 	@echo "picture: $(PICTURE_FILE)"

@@ -2,9 +2,9 @@
 
 set kit_corners {slow fast}
 source $env(REPO_ROOT)/flow/common.tcl
-load_stage 10_cts
+load_stage 10_shift_hold
 
-read_mode_constraints
+read_tree_constraints $env(SDC_FUNC)
 set_wire_parasitics
 set_dont_use $env(DONT_USE_CELLS)
 
