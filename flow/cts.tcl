@@ -42,9 +42,7 @@ place_near_pins u_core_clock_mux {core_clk scan_clk}
 place_near_pins u_ring_clock_mux {ring_clk}
 detailed_placement
 foreach mux {u_core_clock_mux u_ring_clock_mux} {
-    set inst [$block findInst "$mux.u_mux"]
-    $inst setPlacementStatus FIRM
-    set_dont_touch [get_cells "$mux.u_mux"]
+    [$block findInst "$mux.u_mux"] setPlacementStatus FIRM
 }
 
 run_hook cts_setup
@@ -75,6 +73,11 @@ foreach port {core_clk ring_clk scan_clk} {
     if {[llength $pin_buffers]} {
         remove_buffers {*}$pin_buffers
     }
+    foreach name $pin_buffers {
+        if {[$block findInst $name] ne "NULL"} {
+            stage_error "buffer $name on $port could not be removed"
+        }
+    }
     set location [list [expr {double([pin_x $port]) / $dbu}] [expr {double($core_y) / $dbu + 0.6}]]
     set buffer [insert_buffer -net $port -buffer_cell $clock_pin_buffer -location $location \
         -buffer_name ${port}_pin_buffer -net_name ${port}_buffered]
@@ -82,6 +85,12 @@ foreach port {core_clk ring_clk scan_clk} {
 }
 detailed_placement
 report "one $clock_pin_buffer at each clock pin"
+
+# Keep the muxes as they are from here on. This comes after the buffers
+# are taken out, which cannot be done beside a cell under dont_touch.
+foreach mux {u_core_clock_mux u_ring_clock_mux} {
+    set_dont_touch [get_cells "$mux.u_mux"]
+}
 
 # Read the constraints again with the tree in place
 read_tree_constraints $env(SDC_FUNC)

@@ -2,7 +2,7 @@
 
 set kit_corners {slow fast}
 source $env(REPO_ROOT)/flow/common.tcl
-load_stage 11_route
+load_stage 11_shift_eco
 
 read_tree_constraints $env(SDC_FUNC)
 

@@ -109,7 +109,8 @@ $(eval $(call layout_stage,9_place,place.tcl,$(FLOW_DIR)/8_scan.odb $(SDC_FUNC))
 $(eval $(call layout_stage,10_cts,cts.tcl,$(FLOW_DIR)/9_place.odb $(SDC_FUNC) $(LAYOUT_HOOK_FILES)))
 $(eval $(call layout_stage,10_shift_hold,shift_hold.tcl,$(FLOW_DIR)/10_cts.odb $(SDC_SHIFT)))
 $(eval $(call layout_stage,11_route,route.tcl,$(FLOW_DIR)/10_shift_hold.odb $(SDC_FUNC) $(LAYOUT_HOOK_FILES)))
-$(eval $(call layout_stage,12_final,final.tcl,$(FLOW_DIR)/11_route.odb $(SDC_FUNC)))
+$(eval $(call layout_stage,11_shift_eco,shift_eco.tcl,$(FLOW_DIR)/11_route.odb $(SDC_SHIFT)))
+$(eval $(call layout_stage,12_final,final.tcl,$(FLOW_DIR)/11_shift_eco.odb $(SDC_FUNC)))
 
 # GDS: the routed DEF with the kit's cell layouts. The memory macros have
 # no layout in the kit and keep their LEF views.

@@ -50,6 +50,7 @@ set clock_pin_buffer BUFx6f_ASAP7_75t_SL
 # Timing repair
 set setup_margin 10
 set hold_margin 10
+set eco_hold_margin 2
 
 # Routing: room kept free on each layer at global route
 set routing_adjustments {M2 0.5 M3 0.4 M4 0.3 M5 0.25 M6 0.2 M7 0.2}
