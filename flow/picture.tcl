@@ -7,9 +7,14 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 }
 read_def $::env(PICTURE_DEF)
 
-# Hide the supply mesh and fill, so the macros, cells and signal wires show
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Instances/Physical/*" visible false
+# Hide the metal layers and fill, so the macros and cells show, with the
+# clock nets drawn over them
+set hidden {}
+foreach control {Layers/* Instances/Physical/* Nets/*} {
+    lappend hidden -display_option [list $control false]
+}
+foreach control {Nets/Clock Layers/M4 Layers/M5 Layers/M6 Layers/M7} {
+    lappend hidden -display_option [list $control true]
+}
 
-save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_FILE)
+save_image -resolution $::env(PICTURE_RESOLUTION) {*}$hidden $::env(PICTURE_FILE)
