@@ -27,6 +27,9 @@ define run_equivalence
 	    --findings $(EQUIVALENCE_DIR)/input/ref.findings \
 	    -o $(EQUIVALENCE_DIR)/input/ref.v $(RTL_SOURCES) > $(EQUIVALENCE_DIR)/reference.log 2>&1 \
 	    || { tail -n 20 $(EQUIVALENCE_DIR)/reference.log; exit 1; }
+	@python3 $(TOOLS_DIR)/clock_mux_view.py $(EQUIVALENCE_DIR)/input/ref.v $(EQUIVALENCE_DIR)/input/ref_view.v --select test_mode
+	@python3 $(TOOLS_DIR)/clock_mux_view.py $(EQUIVALENCE_DIR)/input/$(DESIGN_TOP).v \
+	    $(EQUIVALENCE_DIR)/input/$(DESIGN_TOP)_view.v --select test_mode
 	@rm -rf $(EQUIVALENCE_DIR)/input/hints
 	@cp -r $(SYNTH_DIR)/hints $(EQUIVALENCE_DIR)/input/hints
 	@golden_x=free; \
