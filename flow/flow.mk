@@ -154,7 +154,7 @@ $(EQUIVALENCE_DIR)/input/$(DESIGN_TOP).v: $(STAMP_DIR)/equivalence_netlist
 	$(call run_step,equivalence_netlist,$(call run_layout,$(FLOW_MK_DIR)/eq_netlist.tcl))
 
 $(STAMP_DIR)/equivalence: FORCE $(EQUIVALENCE_DIR)/input/$(DESIGN_TOP).v $(SYNTH_NETLIST)
-	@$(STAMP) $@ --root $(REPO_ROOT) --file-list $(RTL_FILE_LIST) $(EQUIVALENCE_TEMPLATE) $(TOOLS_DIR)/tools.mk \
+	@$(STAMP) $@ --root $(REPO_ROOT) --file-list $(RTL_FILE_LIST) $(EQUIVALENCE_TEMPLATE) $(TOOLS_DIR)/tools.mk $(TOOLS_DIR)/clock_mux_view.py \
 	    $(EQUIVALENCE_DIR)/input/$(DESIGN_TOP).v $(SYNTH_NETLIST) --value "$(KIT_SETTINGS)"
 
 $(EQUIVALENCE_DIR)/passed: $(STAMP_DIR)/equivalence
