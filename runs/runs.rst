@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow that decided something. The records beside this table give the paths and the fixes. Slacks are at SS with ideal clocks and rest on the typical-only macro views, so they are estimates.
+Each row is one run of the flow that decided something. The records beside this table give the paths and the fixes. Up to legal placement, slacks are at SS with ideal clocks; from the clock tree on they are the flow's own timing of the functional mode, worst of SS and FF, with propagated clocks and, after routing, extracted wires. Every slack rests on the typical-only macro views, so it is an estimate. DRC is the router's own count of markers.
 
 .. list-table::
    :header-rows: 1
@@ -87,3 +87,30 @@ Each row is one run of the flow that decided something. The records beside this 
      - not run
      - not run
      - 19,305
+   * - first full pass, trial die
+     - First full pass
+     - GDS
+     - +31.8
+     - 0
+     - +10.4
+     - 296 tracks over the adjusted capacity, none over the layers'
+     - 0
+     - 20,424
+   * - frozen outline, shift hold in its own stage (commit e8bdea6)
+     - Sign-off of the frozen outline
+     - GDS, whole sign-off run
+     - +31.3 (sign-off at SS: +44.3)
+     - 0
+     - +9.9 (sign-off, shift mode at FF: -6.2)
+     - 104 tracks over the adjusted capacity, none over the layers'
+     - 0
+     - 20,440
+   * - shift hold ECO on the routed database (commit e05096e)
+     - Sign-off of the frozen outline
+     - GDS
+     - +24.9
+     - 0
+     - +6.1 (shift mode +10.1)
+     - not recorded
+     - 0
+     - 20,281
