@@ -1,6 +1,9 @@
 include = "signoff/lynden_tae.limits.toml"
 design = "design.json"
 
+# The timing audit of 300,000 instances did not finish in the default hour
+patience = 3
+
 # The layout's results; -D flow=FOLDER judges another run's
 [vars]
 flow = "build/flow"
