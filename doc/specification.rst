@@ -413,6 +413,8 @@ The IR limit is 3% per rail at 0.7 V (21 mV), with the macro powers below added 
 
 ``core_clk`` enters at the south edge just west of the data row (x about 125 um). A trunk runs north into the spine and branches west and east, and the tree builder balances below it. SRAM clock pins are hung on the register tree. Port registers on all four edges must lie within 59 ps (5% of the period) of the mean clock arrival. The insertion delay is planned at 300 ps or less at SS.
 
+As built, each clock mux is one SLVT AO22 cell placed just inside the south edge between its clock pins, behind one small buffer at each pin. The tree builder takes core_clk from the mux in seven to nine levels of SLVT buffers to 27,010 registers and the 18 macro clock pins, each macro pin on a leaf buffer of the register tree. On the layout that ``make gds`` builds, the insertion delay at SS is 275 to 307 ps, 7 ps over the plan, and the port registers lie within -10.7 and +13.7 ps of their mean arrival (runs, record "Sign-off of the frozen outline"). In shift mode scan_clk drives the ring and core trees through both muxes, so the paths between the trees become hold paths there, and the flow repairs them in a stage of its own.
+
 Timing budget
 -------------
 
