@@ -1,6 +1,8 @@
 Runs
 ====
 
+The RTL is frozen at commit 305254c, which made the clock mux cells SLVT. The outline of 379.08 x 189.54 um was derived from the first full pass and is fixed from that run on (specification, section "Floorplan"). A later RTL change needs a reason from a report, a review or a failing test, and its record names that reason.
+
 Each row is one run of the flow that decided something. The records beside this table give the paths and the fixes. Up to legal placement, slacks are at SS with ideal clocks; from the clock tree on they are the flow's own timing of the functional mode, worst of SS and FF, with propagated clocks and, after routing, extracted wires. Every slack rests on the typical-only macro views, so it is an estimate. DRC is the router's own count of markers.
 
 .. list-table::
