@@ -80,3 +80,9 @@ max = 2.0
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 9
+
+# Outline fixed at the RTL freeze: 379.08 x 189.54 um
+[[goal]]
+figure = "die_area_um2"
+min = 71850.0
+max = 71852.0
