@@ -175,7 +175,8 @@ module tae_cache
 
   logic         look_valid [LANES];
   logic [5:0]   look_entry [LANES];
-  logic [47:3]  look_addr  [LANES];
+  logic [7:0]   look_set   [LANES];
+  logic [34:0]  look_tag   [LANES];
   logic [1:0]   look_bank  [LANES];
 
   // Keep whether the latest lookup of each entry hit
@@ -224,7 +225,8 @@ module tae_cache
         look_valid[k] <= issue_valid[k];
       end
       look_entry[k] <= issue_entry[k];
-      look_addr[k]  <= issue_addr[k];
+      look_set[k]   <= issue_addr[k][12:5];
+      look_tag[k]   <= issue_addr[k][47:13];
       look_bank[k]  <= issue_addr[k][4:3];
     end
     for (int b = 0; b < 4; b++) begin
@@ -248,7 +250,9 @@ module tae_cache
   // Hit history: compare, old value and new value stages of both lanes
   logic       held_valid [LANES][3];
   logic [1:0] held_bank  [LANES][3];
-  logic [7:0] held_set   [LANES][3];
+  // The sets are one list of three stages a lane, because the RTL comparison pairs registers by
+  // name and read a two-dimensional array of vectors differently from synthesis.
+  logic [7:0] held_set   [3*LANES];
   logic       held_way   [LANES][3];
 
   // Tag macros and their write queues
@@ -309,7 +313,7 @@ module tae_cache
         for (int k = 0; k < LANES; k++) begin
           if (held_valid[k][2] && held_bank[k][2] == 2'(b) && held_way[k][2] == 1'(w)) begin
             lane_push[b][w] = 1'b1;
-            lane_push_row[b][w] = held_set[k][2];
+            lane_push_row[b][w] = held_set[3*k + 2];
             lane_push_data[b][w] = lane_new_value[k];
           end
         end
@@ -362,7 +366,7 @@ module tae_cache
         way_held[w] = 1'b0;
         for (int k = 0; k < LANES; k++) begin
           for (int s = 0; s < 3; s++) begin
-            if (held_valid[k][s] && held_bank[k][s] == 2'(b) && held_set[k][s] == bank_set[b]
+            if (held_valid[k][s] && held_bank[k][s] == 2'(b) && held_set[3*k + s] == bank_set[b]
                 && held_way[k][s] == 1'(w)) begin
               way_held[w] = 1'b1;
             end
@@ -503,13 +507,13 @@ module tae_cache
       result_outcome_entry[k] <= look_entry[k];
       result_outcome_code[k] <= bank_code[look_bank[k]];
       held_bank[k][0] <= look_bank[k];
-      held_set[k][0] <= look_addr[k][12:5];
+      held_set[3*k] <= look_set[k];
       held_way[k][0] <= bank_data_way[look_bank[k]];
       held_bank[k][1] <= held_bank[k][0];
-      held_set[k][1] <= held_set[k][0];
+      held_set[3*k + 1] <= held_set[3*k];
       held_way[k][1] <= held_way[k][0];
       held_bank[k][2] <= held_bank[k][1];
-      held_set[k][2] <= held_set[k][1];
+      held_set[3*k + 2] <= held_set[3*k + 1];
       held_way[k][2] <= held_way[k][1];
     end
   end
@@ -686,11 +690,11 @@ module tae_cache
     for (int k = 0; k < LANES; k++) begin
       reservation[k].entry        = look_entry[k];
       reservation[k].bank         = look_bank[k];
-      reservation[k].set          = look_addr[k][12:5];
+      reservation[k].set          = look_set[k];
       reservation[k].way          = bank_way[look_bank[k]];
       reservation[k].victim_valid = bank_victim_valid[look_bank[k]];
       reservation[k].victim_tag   = bank_victim_tag[look_bank[k]];
-      reservation[k].new_tag      = look_addr[k][47:13];
+      reservation[k].new_tag      = look_tag[k];
     end
   end
 

@@ -268,11 +268,21 @@ module tae_counter (
   assign dispatch_bank     = bank_ready_any[dispatch_turn] ? dispatch_turn : !dispatch_turn;
   assign dispatch          = init_done_q & slot_any & (|bank_ready_any);
 
+  logic [8:0]  dispatch_head;
+  logic        dispatch_due;
+  logic [31:0] dispatch_count;
+
   always_comb begin
     dispatch_index = '0;
+    dispatch_head  = '0;
+    dispatch_due   = 1'b0;
+    dispatch_count = '0;
     for (int i = ENTRIES - 1; i >= 0; i--) begin
       if (bank_visit_ready[dispatch_bank][i]) begin
         dispatch_index = INDEX_BITS'(i);
+        dispatch_head  = bank_head[dispatch_bank][i];
+        dispatch_due   = bank_visit_due[dispatch_bank][i];
+        dispatch_count = bank_count[dispatch_bank][i];
       end
     end
   end
@@ -301,18 +311,31 @@ module tae_counter (
   always_ff @(posedge clk) begin
     if (dispatch) begin
       start_slot  <= slot_pick;
-      start_entry <= bank_head[dispatch_bank][dispatch_index];
-      start_due   <= bank_visit_due[dispatch_bank][dispatch_index];
+      start_entry <= dispatch_head;
+      start_due   <= dispatch_due;
     end
   end
 
   // Stream the live count of every walked counter
+  logic [SLOTS-1:0][31:0] slot_count_live;
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      slot_count_live[s] = '0;
+      for (int i = 0; i < ENTRIES; i++) begin
+        if (slot_index[s] == INDEX_BITS'(i)) begin
+          slot_count_live[s] = bank_count[slot_bank[s]][i];
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
       if (dispatch & (slot_pick == 2'(s))) begin
-        slot_count_q[s] <= bank_count[dispatch_bank][dispatch_index];
+        slot_count_q[s] <= dispatch_count;
       end else begin
-        slot_count_q[s] <= bank_count[slot_bank[s]][slot_index[s]];
+        slot_count_q[s] <= slot_count_live[s];
       end
     end
   end

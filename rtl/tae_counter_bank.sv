@@ -330,9 +330,26 @@ module tae_counter_bank #(
   assign append_port[1] = port_lead[1] & (completion_row[0] == append_row);
   assign append_port[2] = port_lead[2] & (completion_row[1] == append_row);
 
+  // Decode the walk's and the fill's entry
+  // Every entry read below goes through these decodes, so an index past the last entry reads zero.
+  logic [ENTRIES-1:0] done_select;
+  logic [ENTRIES-1:0] fill_select;
+  row_t               done_row;
+
+  always_comb begin
+    done_row = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      done_select[i] = (done_index == INDEX_BITS'(i));
+      fill_select[i] = (fill_index == INDEX_BITS'(i));
+      if (done_select[i]) begin
+        done_row = entry_data[i];
+      end
+    end
+  end
+
   always_comb begin
     for (int p = 0; p < 3; p++) begin
-      done_port[p] = port_live[p][done_index];
+      done_port[p] = |(port_live[p] & done_select);
     end
   end
 
@@ -344,7 +361,7 @@ module tae_counter_bank #(
       if (append_port[p]) begin
         append_increment = port_increment[p];
       end
-      if (port_hit[p][fill_index]) begin
+      if (|(port_hit[p] & fill_select)) begin
         fill_port_increment = port_increment[p];
       end
     end
@@ -354,9 +371,9 @@ module tae_counter_bank #(
   // Check it once without an increment and once with each port's, then let the late port match
   // pick the result, so the adders do not wait for the row compares.
   always_comb begin
-    done_check_port[0] = head_check(entry_data[done_index].count, 26'd0, done_threshold);
+    done_check_port[0] = head_check(done_row.count, 26'd0, done_threshold);
     for (int p = 0; p < 3; p++) begin
-      done_check_port[p + 1] = head_check(entry_data[done_index].count, port_increment[p], done_threshold);
+      done_check_port[p + 1] = head_check(done_row.count, port_increment[p], done_threshold);
     end
     done_check = done_check_port[0];
     for (int p = 0; p < 3; p++) begin
@@ -366,7 +383,7 @@ module tae_counter_bank #(
     end
   end
 
-  assign done_tail_match = (entry_data[done_index].tail == done_entry);
+  assign done_tail_match = (done_row.tail == done_entry);
 
   // Check an append, which links behind the tail or starts the list
   always_comb begin
@@ -436,18 +453,19 @@ module tae_counter_bank #(
   end
 
   // Take the first entry of the pool from the hand
+  // The pool is read twice over, so that the hand plus a step never reads past its end.
+  logic [2*ENTRIES-1:0] pool_twice;
+
   always_comb begin
-    evict  = 1'b0;
-    victim = hand;
+    evict      = 1'b0;
+    victim     = hand;
+    pool_twice = {evict_pool, evict_pool};
     for (int step = ENTRIES - 1; step >= 0; step--) begin
       int place;
       place = int'(hand) + step;
-      if (place >= ENTRIES) begin
-        place = place - ENTRIES;
-      end
-      if (evict_pool[place]) begin
+      if (pool_twice[place]) begin
         evict  = evict_want;
-        victim = INDEX_BITS'(place);
+        victim = INDEX_BITS'((place >= ENTRIES) ? place - ENTRIES : place);
       end
     end
   end
@@ -459,9 +477,25 @@ module tae_counter_bank #(
   // allocation fails for want of a victim is dropped, because no entry is filling at the next edge.
   assign rf_read       = enable & allocate_request;
   assign rf_read_addr  = allocate_row;
-  assign rf_write      = evict & entry_dirty[victim];
-  assign rf_write_addr = entry_row[victim];
-  assign rf_wdata      = entry_data[victim];
+  logic [ENTRIES-1:0] victim_select;
+  logic [6:0]         victim_row;
+  row_t               victim_data;
+
+  always_comb begin
+    victim_row  = '0;
+    victim_data = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      victim_select[i] = (victim == INDEX_BITS'(i));
+      if (victim_select[i]) begin
+        victim_row  = entry_row[i];
+        victim_data = entry_data[i];
+      end
+    end
+  end
+
+  assign rf_write      = evict & |(entry_dirty & victim_select);
+  assign rf_write_addr = victim_row;
+  assign rf_wdata      = victim_data;
 
   // Next state of every entry
   always_comb begin
@@ -681,8 +715,8 @@ module tae_counter_bank #(
         pending[restore_row] <= 1'b0;
         restore_valid        <= 1'b0;
       end
-      if (evict & entry_visit[victim]) begin
-        pending[entry_row[victim]] <= 1'b1;
+      if (evict & |(entry_visit & victim_select)) begin
+        pending[victim_row] <= 1'b1;
       end
       if (restore_load) begin
         restore_valid <= 1'b1;

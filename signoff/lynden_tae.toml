@@ -112,9 +112,3 @@ reason = "the north engine leaves reset idle and only ever loads its five named 
 module = "tae_scoreboard"
 text = ["default: state[e] <= ENTRY_READY;"]
 reason = "the cache codes every lookup outcome as one of the five named outcomes"
-
-# Registers that synthesis joined
-
-[[retimed]]
-registers = ["u_cache.data_sram*u_write_buffer*", "u_cache.bank_stop*", "u_cache.reserved_data*"]
-reason = "synthesis joins the write buffers' key bits with the equal bits of the held lookup sets, and the bank stops and reservation words with registers equal to them from reset; make equivalence proves the netlist equal to the RTL"
