@@ -32,10 +32,7 @@ define run_equivalence
 	    $(EQUIVALENCE_DIR)/input/$(DESIGN_TOP)_view.v --select test_mode
 	@rm -rf $(EQUIVALENCE_DIR)/input/hints
 	@cp -r $(SYNTH_DIR)/hints $(EQUIVALENCE_DIR)/input/hints
-	@golden_x=free; \
-	    grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQUIVALENCE_DIR)/input/ref.findings \
-	    && golden_x=dont_care; \
-	    sed -e 's|@TOP@|$(DESIGN_TOP)|g' -e "s|@GOLDEN_X@|$$golden_x|" \
+	@sed -e 's|@TOP@|$(DESIGN_TOP)|g' -e 's|@GOLDEN_X@|free|' \
 	    -e "s|@LIBS@|$(foreach lib,$(LIBS_SS) $(MACRO_LIBS),'$(lib)',)|" \
 	    -e 's|,\]|]|' -e 's|@THREADS@|$(THREADS)|' \
 	    $(EQUIVALENCE_TEMPLATE) > $(EQUIVALENCE_DIR)/job.yaml
