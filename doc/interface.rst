@@ -329,8 +329,8 @@ Sustained rates and latency
      - value
      - conditions
    * - hit latency
-     - 7 edges, at most 9
-     - a hit without contention: counted from the edge that accepts the command to the first edge at which its response is valid on rsp0, with ``rsp0_ready`` high
+     - exactly 8 edges
+     - a hit without contention, with ``rsp0_ready`` held high: counted from the edge at which ``cmd_valid`` and ``cmd_ready`` are both high to the edge at which ``rsp0_valid`` and ``rsp0_ready`` are both high for its response
    * - peak throughput
      - 2 atomics per cycle
      - one accepted and one released atomic per cycle, to different banks, all hits, response streams ready

@@ -158,6 +158,7 @@ module tae_tb;
   int          seed = 1;
   int          generation = -1;
   int          generation_resets = 0;
+  localparam int HIT_LATENCY = 8;
 
   // Response stream readiness
   int          rsp_ready_percent[2] = '{100, 100};
@@ -165,6 +166,7 @@ module tae_tb;
   int          rsp_stall_max[2] = '{1, 1};
   int          rsp_stall_left[2] = '{0, 0};
   bit          rsp_hold[2] = '{1'b0, 1'b0};
+  longint      rsp0_low_cycle = -1;
 
   // Run the functional clocks, or scan_clk alone in test mode. A clock that is switched off stops low.
   initial begin
@@ -191,6 +193,7 @@ module tae_tb;
 
   always @(posedge core_domain_clk) begin
     cycle <= cycle + 1;
+    if (!rsp0_ready) rsp0_low_cycle = cycle;
     for (int s = 0; s < 2; s++) begin
       bit ready;
       if (rsp_hold[s]) ready = 1'b0;
@@ -235,6 +238,17 @@ module tae_tb;
   function automatic void abort(input string message);
     fail(message);
     finish_run();
+  endfunction
+
+  // Fail a hit without contention unless its response transfer comes exactly HIT_LATENCY edges after
+  // its command transfer
+  function automatic longint hit_latency(input command_t command);
+    longint latency;
+    latency = verifier.answer_cycle(command.tag) - verifier.accept_cycle(command.tag);
+    if (latency != HIT_LATENCY)
+      fail($sformatf("hit to word %h with opcode %0d took %0d edges from command to response, expected %0d",
+                     command.address, command.opcode, latency, HIT_LATENCY));
+    return latency;
   endfunction
 
   // Command building
@@ -755,10 +769,17 @@ module tae_tb;
     logic [47:0] cold;
     int offset;
     int trial;
+    int timed;
 
     chain_word = word_address(1, 9, 20);
     for (int i = 0; i < 12; i++) words.push_back(word_address(i % 4, 10 + i, 20));
-    for (int i = 0; i < 32; i++) latency_words.push_back(word_address(i % 4, 40 + i, 20));
+
+    // Two words to each set, so that both ways hold one, in every bank and both halves of the sets
+    for (int half = 0; half < 2; half++)
+      for (int bank = 0; bank < 4; bank++) begin
+        latency_words.push_back(word_address(bank, 40 + 128 * half + bank, 20));
+        latency_words.push_back(word_address(bank, 40 + 128 * half + bank, 23));
+      end
     words.push_back(chain_word);
     warm(words);
     warm(latency_words);
@@ -858,15 +879,19 @@ module tae_tb;
     host.fill_delay_max = 24;
     $display("bench: %0d cold-word trials done", trial);
 
-    // Uncontended hits, one at a time
+    // Time uncontended hits one at a time, every opcode on every latency word
     worst = 0;
-    foreach (latency_words[i]) begin
-      command = atomic(4'(i % 10), latency_words[i], random_operand());
-      send(command);
-      settle();
-      latency = verifier.answer_cycle(command.tag) - verifier.accept_cycle(command.tag);
-      if (latency > worst) worst = latency;
-    end
+    timed = 0;
+    for (int opcode = OP_FETCH_ADD; opcode <= OP_COMPARE_SWAP; opcode++)
+      foreach (latency_words[i]) begin
+        command = atomic(4'(opcode), latency_words[i], random_operand());
+        send(command);
+        settle();
+        latency = hit_latency(command);
+        if (latency > worst) worst = latency;
+        timed++;
+      end
+    $display("bench: %0d uncontended hits timed, longest %0d edges", timed, worst);
     $display("FIGURE hit_latency_cycles %0d", worst);
     if (worst > 9) fail($sformatf("hit latency of %0d edges, above 9", worst));
     check_registers(1'b1);
@@ -1013,6 +1038,10 @@ module tae_tb;
     send(incoming, start);
     settle();
     incoming_latency = verifier.answer_cycle(incoming.tag) - start;
+
+    // Check the hit's latency only if rsp0_ready stayed high from its command on. The offset counts
+    // from the edge at which each item is due, one edge before its transfer.
+    if (rsp0_low_cycle < verifier.accept_cycle(incoming.tag)) void'(hit_latency(incoming));
     start = cycle + 8;
     send_event(255, 1, start);
     settle();
