@@ -65,6 +65,14 @@ class Check:
             self.fail(f"the die is {width:g} x {height:g} um, the settings give "
                       f"{self.settings['die_width']:g} x {self.settings['die_height']:g}")
 
+    def utilization_target(self):
+        """The placed design is held to the routed target less the growth that
+        the clock tree and the repairs bring."""
+        if "placement_growth" not in self.settings:
+            self.fail("the settings give no placement_growth, so the placed utilization has no target")
+            return None, None
+        return self.settings["utilization_target"] - self.settings["placement_growth"], "placed"
+
     def utilization(self):
         """Cells and macros over the core. Taps, fillers and decaps (LEF classes
         CORE WELLTAP and CORE SPACER) are left out, so a routed DEF gives the
@@ -89,14 +97,16 @@ class Check:
             else:
                 cell_area += area
         used = (cell_area + macro_area) / core_area
-        target = self.settings["utilization_target"]
+        target, stage = self.utilization_target()
+        if target is None:
+            return
         tolerance = self.settings["utilization_tolerance"]
         print(f"check: utilization {100 * used:.1f}% (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, "
-              f"core {core_area:.0f} um2), target {100 * target:.0f}% +- {100 * tolerance:.0f}")
+              f"core {core_area:.0f} um2), {stage} target {100 * target:.1f}% +- {100 * tolerance:.0f}")
         print(f"check: left out of it: taps {tap_area:.0f} um2 ({100 * (used + tap_area / core_area):.1f}% with them), "
               f"{fill_cells} filler and decap cells {fill_area:.0f} um2")
         if abs(used - target) > tolerance:
-            self.fail(f"utilization {100 * used:.1f}% is off the {100 * target:.0f}% target "
+            self.fail(f"utilization {100 * used:.1f}% is off the {100 * target:.1f}% {stage} target "
                       f"by more than {100 * tolerance:.0f} points")
 
     def macros(self):

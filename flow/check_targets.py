@@ -17,6 +17,9 @@ FLAVOUR_SUFFIX = re.compile(r"_ASAP7_75t_(SL|L|R)$")
 
 
 class Targets(Check):
+    def utilization_target(self):
+        return self.settings["utilization_target"], "routed"
+
     def statements(self):
         for section, declared in self.design.declared.items():
             read = {"COMPONENTS": len(self.design.components), "PINS": len(self.design.pins),
@@ -76,7 +79,7 @@ def check(def_path, settings_path, lefs):
 SELF_TESTS = [
     ("targets_broken.def", [
         "SLVT share 40.0% is above the 25% limit",
-        "utilization 17.5% is off the 54% target",
+        "utilization 17.5% is off the 54.0% routed target",
         "port rsp0_valid of 'response 0' is on the west edge, not the east",
         "cell lost_cell is not placed",
         "the DEF declares 15 components, 14 were read",

@@ -6,7 +6,16 @@ set die_width 379.08
 set die_height 189.54
 set core_margin 1.08
 set utilization_target 0.54
-set utilization_tolerance 0.04
+
+# The routed layouts on this outline measure 53.4% to 54.0% (taps aside),
+# and the ECO adds a few hundred cells, so one point either way holds
+# every layout that fits the outline and fails one that has outgrown it.
+set utilization_tolerance 0.01
+
+# The clock tree, hold buffers and routed repair add 1.8 to 2.3 points after
+# placement in every run on this outline, so the placed design is held to
+# the target less that growth.
+set placement_growth 0.02
 
 # Macros
 set macro_halo 2.0

@@ -5,7 +5,8 @@ set die_width 312.0
 set die_height 156.0
 set core_margin 1.08
 set utilization_target 0.54
-set utilization_tolerance 0.04
+set utilization_tolerance 0.01
+set placement_growth 0.02
 
 # Macros
 set macro_halo 2.0
