@@ -51,6 +51,8 @@ Commands enter at the west edge and responses leave at the east edge, and the un
 
 Every signal that passes from one unit to another leaves a flop, because units lie up to 300 um apart. Handshakes between units are valid/ready with the ready driven by a flop, so a receiver offers ready only while it can take whatever may still arrive.
 
+The block synthesizes to 101,790 cells, twice the requirements' estimate of 50,000. The estimate did not count three parts that the function needs: the 512 next pointers and the free bitmap of the trigger lists, kept in flops with their 512-way reads (about 27,000 cells), the counter unit's merge buffers (about 17,000) and the cache's write buffer for each data macro (about 22,000). The specification's limits therefore give 100,000 cells as the planned size, and the size check allows 1.5 times that. Nothing is padded or cut to approach the estimate (runs, record "First synthesis and the scoreboard depth").
+
 Memories
 --------
 
@@ -127,10 +129,13 @@ A hit without contention, counted in core clock edges from the edge that accepts
      - result enters the stream FIFO, its completion goes to the counter unit, new value registered in the lane
      - response unit, lane
    * - 7
-     - response register drives rsp0, new value enters the hit way's write buffer
+     - response register loaded and driving rsp0, new value enters the hit way's write buffer
      - east edge, cache
+   * - 8
+     - response taken by the adapter
+     - east edge
 
-The hit latency is therefore 7 edges. The interface allows 9 (Lynden-TAE interface, section "Sustained rates and latency"), so two wire or repair stages can still be added. A released atomic enters at edge 1 through lane B's input slots and leaves on rsp1.
+The hit latency is therefore exactly 8 edges, counted between the two handshakes as the interface states (Lynden-TAE interface, section "Sustained rates and latency"). The specification's limit is 9, so one wire or repair stage can still be added. A released atomic enters at edge 1 through lane B's input slots and leaves on rsp1.
 
 Each atomic reads one tag row and one data macro, and later writes that data macro through its write buffer. The eight data macros give four atomics per cycle of port capacity against the two needed, so the peak of two atomics per cycle holds when the incoming and the released atomic of each cycle go to different banks and hit. Lane A carries incoming atomics, and lane B carries released ones and replays. Either lane reaches any bank through a read multiplexer in the lane.
 
