@@ -78,6 +78,51 @@ proc set_wire_parasitics {} {
     set_layer_rc -layer M9 -resistance 8.9e-3
 }
 
+# Give the cut layers the kit's via resistances, which the technology LEF
+# lacks. The kit's wire values are read in a safe interpreter that takes
+# only their two commands, so any other command in them stops the stage.
+proc set_via_resistances {} {
+    set kit [interp create -safe]
+    $kit alias set_wire_rc list
+    $kit alias set_layer_rc apply {{args} {
+        if {[dict exists $args -via]} {
+            set layer [[ord::get_db_tech] findLayer [dict get $args -via]]
+            $layer setResistance [sta::resistance_ui_sta [dict get $args -resistance]]
+            incr ::via_layers
+        }
+    }}
+    set ::via_layers 0
+    $kit invokehidden source $::env(PLATFORM_DIR)/setRC.tcl
+    interp delete $kit
+    if {!$::via_layers} {
+        stage_error "setRC.tcl gives no via resistance"
+    }
+}
+
+# Extract the routed wires and read them for every corner
+proc read_routed_parasitics {name} {
+    global flow_dir kit_corners
+    set_via_resistances
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $flow_dir/$name.spef
+    foreach corner $kit_corners {
+        read_spef -corner $corner $flow_dir/$name.spef
+    }
+}
+
+# Time the routed wires under a mode's constraints. The parasitics go in
+# before the constraints, so that the register the port delays count from
+# is chosen on the routed clock tree, and again after them, because the
+# timer keeps the nets it reduced while the constraints asked for arrivals.
+proc time_routed_mode {sdc name} {
+    global flow_dir kit_corners
+    read_routed_parasitics $name
+    read_tree_constraints $sdc
+    foreach corner $kit_corners {
+        read_spef -corner $corner $flow_dir/$name.spef
+    }
+}
+
 # Read the constraints and refuse any object query in them that finds
 # nothing, so a renamed port or cell cannot drop a constraint unseen.
 proc read_constraints {sdc} {

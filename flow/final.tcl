@@ -4,8 +4,6 @@ set kit_corners {slow fast}
 source $env(REPO_ROOT)/flow/common.tcl
 load_stage 11_shift_eco
 
-read_tree_constraints $env(SDC_FUNC)
-
 # Fill the rows with fillers of each Vt, tie them to the rails and check
 # the placement
 filler_placement $fill_cells
@@ -16,11 +14,8 @@ if {[catch {check_placement -verbose -report_file_name $placement_report} messag
     stage_error "filled placement is not legal: $message (see $placement_report)"
 }
 
-# Extract the routed wires with the kit's rules and time them
-set spef $flow_dir/12_final.spef
-extract_parasitics -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $spef
-read_spef $spef
+# Extract the routed wires and time them
+time_routed_mode $env(SDC_FUNC) 12_final
 
 # Report the timing at both corners
 set timing_report $flow_dir/final_timing.rpt

@@ -59,7 +59,13 @@ set clock_pin_buffer BUFx6f_ASAP7_75t_SL
 # Timing repair
 set setup_margin 10
 set hold_margin 10
-set eco_hold_margin 2
+
+# On routed wires the flow's extraction reads hold at FF up to 2.7 ps
+# better than sign-off's own does (0.5 ps typical, over the 500 worst shift
+# mode endpoints of two routed layouts), so the shift ECO repairs hold to
+# 3 ps. A few long scan hops read up to 8 ps better, all of them with more
+# than 14 ps of slack at sign-off.
+set eco_hold_margin 3
 
 # Routing: room kept free on each layer at global route
 set routing_adjustments {M2 0.5 M3 0.4 M4 0.3 M5 0.25 M6 0.2 M7 0.2}

@@ -9,19 +9,12 @@ load_stage 11_route
 # constraints alone, pad what misses, and route the changed nets again.
 # The margin is small: most scan hops sit a few picoseconds above zero,
 # and padding them all cost 3,000 buffers and 29 ps of functional setup.
-read_tree_constraints $env(SDC_SHIFT)
 set_wire_parasitics
 set_dont_use $env(DONT_USE_CELLS)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Extract the routed wires and give them to the timer
-proc time_routed_wires {name} {
-    global flow_dir
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    write_spef $flow_dir/$name.spef
-    read_spef $flow_dir/$name.spef
-}
-time_routed_wires shift_eco_before
+# Extract and time the routed wires
+time_routed_mode $env(SDC_SHIFT) shift_eco_before
 set before [sta::worst_slack -min]
 report [format "shift mode on routed wires: hold_worst_slack_ps %.1f" $before]
 
@@ -33,7 +26,7 @@ if {$before < $eco_hold_margin} {
     detailed_route -output_drc $flow_dir/shift_eco_drc.rpt -verbose 1
     global_connect
     check_supplies
-    time_routed_wires shift_eco_after
+    read_routed_parasitics shift_eco_after
     report [format "shift mode after the ECO: hold_worst_slack_ps %.1f" [sta::worst_slack -min]]
 }
 
