@@ -16,9 +16,11 @@ set_wire_rc -clock -layer $clock_estimate_layer
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Put each clock mux just inside the south edge between its clock pins, so
-# both clocks reach the root on short wires. The muxes are fixed and kept
-# as they are, SLVT, because every register's insertion delay passes them.
+# Put the ring clock's mux just inside the south edge between its pins, and
+# the core clock's mux at the centroid of its sinks, so that the core tree
+# is built outward from the middle of the spine and its longest branch is
+# half the die's width shorter. The muxes are fixed and kept as they are,
+# SLVT, because every register's insertion delay passes them.
 proc pin_x {name} {
     global block
     set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
@@ -38,7 +40,33 @@ proc place_near_pins {mux_name pin_names} {
         $inst setPlacementStatus PLACED
     }
 }
-place_near_pins u_core_clock_mux {core_clk scan_clk}
+proc place_at_sinks {mux_name} {
+    global block
+    set output [[[$block findInst "$mux_name.u_mux"] findITerm Y] getNet]
+    set xs {}
+    set ys {}
+    foreach iterm [$output getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set box [[$iterm getInst] getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {![llength $xs]} {
+        stage_error "clock mux $mux_name drives no sink"
+    }
+    set x [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}$xs]] / [llength $xs])}]
+    set y [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}$ys]] / [llength $ys])}]
+    foreach part {u_mux u_select} {
+        set inst [$block findInst "$mux_name.$part"]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+    }
+    report [format "clock mux %s at the centroid of %d sinks, %.1f %.1f um" $mux_name [llength $xs] \
+        [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]]
+}
+place_at_sinks u_core_clock_mux
 place_near_pins u_ring_clock_mux {ring_clk}
 detailed_placement
 foreach mux {u_core_clock_mux u_ring_clock_mux} {
@@ -85,6 +113,22 @@ foreach port {core_clk ring_clk scan_clk} {
 }
 detailed_placement
 report "one $clock_pin_buffer at each clock pin"
+
+# Make every clock gate SLVT. The tree builder gives the gates whatever
+# threshold voltage it gives other cells, yet a gate lies on the path to
+# most registers: an RVT gate took 46 of the 305 ps on the latest path.
+set swapped 0
+foreach inst [$block getInsts] {
+    if {[regexp {^(ICG\w+_ASAP7_75t_)(R|L)$} [[$inst getMaster] getName] -> base]} {
+        set master [[ord::get_db] findMaster ${base}SL]
+        if {$master eq "NULL"} {
+            stage_error "no SLVT view of [[$inst getMaster] getName]"
+        }
+        $inst swapMaster $master
+        incr swapped
+    }
+}
+report "$swapped clock gates made SLVT"
 
 # Keep the muxes as they are from here on. This comes after the buffers
 # are taken out, which cannot be done beside a cell under dont_touch.

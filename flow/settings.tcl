@@ -50,8 +50,11 @@ set sync_module tae_sync
 
 # Clock tree
 set clock_estimate_layer M5
-set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
-set clock_root_buffer BUFx24_ASAP7_75t_SL
+# Build the tree from the fast-output buffers only. At SS and the tree's
+# loads BUFx4 and BUFx8 are 8 to 13 ps slower a stage than BUFx6f and
+# BUFx12f, and BUFx24 is no faster than BUFx12f below 45 fF.
+set clock_buffers {BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_cluster_size 32
 set clock_max_skew 40
 set clock_pin_buffer BUFx6f_ASAP7_75t_SL
