@@ -6,6 +6,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/checks.mk
 include model/model.mk
+include eco/eco.mk
 
 SIGNOFF_CONFIG := signoff/lynden_tae.toml
 SIGNOFF_DIR := build/signoff
@@ -22,6 +23,7 @@ help:
 	@echo "make signoff     the whole layout, sign-off run and own checks"
 	@echo "make checks      own checks of the routed design"
 	@echo "make model       Murphi models (outside CI)"
+	@echo "make eco-bench-quick  design and bench checks on the patched ECO sources"
 
 # Bench on the RTL, its coverage, mutants and the lock, as sign-off judges them
 bench:
@@ -39,7 +41,7 @@ early: place
 model-selftest:
 	python3 -m unittest discover -s tb/model -p 'test_*.py'
 
-ci: bench model-selftest check-floorplan-selftest place check-floorplan equivalence early
+ci: bench model-selftest eco-bench-quick eco-model-selftest check-floorplan-selftest place check-floorplan equivalence early
 	@echo "ci: all steps passed"
 
 # The whole layout, the whole sign-off run and the project's own checks.

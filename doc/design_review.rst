@@ -97,3 +97,43 @@ The plan was reviewed before design work against the requirements alone, by work
      - high
      - Each counter row keeps a lower bound on the distance to the head's threshold, and the descriptor is read only when the bound is reached or the head changes. Successive entries of a list alternate between banks where possible.
      - ``counters`` and ``random`` (completions to counters that have lists); ``workload`` (an event per edge to counters that have lists, at two atomics per cycle)
+
+Late change: saturating fetch-add
+---------------------------------
+
+The saturating signed fetch-add (opcode 10) was reviewed in the same way before any patch landed, against the requirements, the patched interface text and the ECO plan. The reviewer worked a forwarded chain that clamps at both bounds, a posted add released on lane B beside a lane A add to the same word, the lane loop's budget with the clamp, the registers that the frozen checks compare, and the exact boundaries. These held; the rows below are the faults found, each now fixed in the ECO's documents (``eco/doc.patch``). The ECO's own runs are recorded in ``runs/`` when they are made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - row
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - E1
+     - An aligned opcode 10 that does not overflow (old 5, operand 3). The plan kept the frozen result select and added a last 2:1 select, but the frozen select gives the old value for every code it does not name, so the word would stay 5.
+     - medium
+     - The last select is three-way: the frozen result for other opcodes, the adder's sum for opcode 10 without overflow, the clamp value on overflow.
+     - Bench case ``no overflow`` of the ECO's ``saturating.hex``; the equivalence proof of the ECO netlist against the patched RTL (not yet run)
+   * - E2
+     - The lane loop has 46 to 62 ps at SS and the clamp costs 30 to 40 ps before derate, which leaves 4 ps in the worst case, with no budget for the wire to the 64 register pins and no fallback.
+     - medium
+     - The plan states the margin, confines hold buffers to the new branches, and names a fallback that keeps registers and placement (a wider last select, add-path cells resized or made SLVT in place).
+     - ECO timing at SS and FF in both modes on the ECO database (not yet run)
+   * - E3
+     - The plan listed the changed registers but not the behaviour that changes at the ports, so a frozen bench case that sends opcode 10 as reserved fails on the ECO netlist with no listed reason.
+     - medium
+     - The ECO plan gives a table of what opcode 10 does before and after. The bench patch moves the reserved cases to 11 to 15.
+     - ``make eco-bench-quick`` (``errors.hex`` regenerated with 11 to 15 reserved, and the ``saturating.hex`` cases)
+   * - E4
+     - The status row said only that a misaligned opcode 10 changes status, while an aligned one also stops being an error.
+     - low
+     - The row names both changes.
+     - ECO plan text; bench cases with opcode 10 aligned and misaligned
+   * - E5
+     - The cell estimate left out the clamp value's inverter and buffers to 64 select inputs.
+     - low
+     - The estimate is about 80 to 90 cells a lane (150 to 160 with split selects), still within the room of about 200.
+     - The ECO record's count of cells added per lane (not yet run)
