@@ -18,8 +18,24 @@ time_routed_mode $env(SDC_SHIFT) shift_eco_before
 set before [sta::worst_slack -min]
 report [format "shift mode on routed wires: hold_worst_slack_ps %.1f" $before]
 
-if {$before < $eco_hold_margin} {
+# Count the scan enable tree's slew violations. Both modes hold scan_en
+# constant, so the timer gives the tree's nets no slew, and the repairs
+# before this stage can leave a weak driver on it; lift the case analysis
+# to see them.
+proc scan_enable_slew_violations {} {
+    unset_case_analysis [get_ports scan_en]
+    with_output_to_variable text {report_check_types -max_slew -violators}
+    set_case_analysis 1 [get_ports scan_en]
+    return [regexp -all {VIOLATED} $text]
+}
+set slew_before [scan_enable_slew_violations]
+report "scan enable tree on routed wires: $slew_before pins over the slew limit"
+
+if {$before < $eco_hold_margin || $slew_before > 0} {
     global_route -start_incremental
+    unset_case_analysis [get_ports scan_en]
+    repair_design
+    set_case_analysis 1 [get_ports scan_en]
     repair_timing -hold -hold_margin $eco_hold_margin
     detailed_placement
     global_route -end_incremental
@@ -28,6 +44,7 @@ if {$before < $eco_hold_margin} {
     check_supplies
     read_routed_parasitics shift_eco_after
     report [format "shift mode after the ECO: hold_worst_slack_ps %.1f" [sta::worst_slack -min]]
+    report "scan enable tree after the ECO: [scan_enable_slew_violations] pins over the slew limit"
 }
 
 save_stage 11_shift_eco
