@@ -62,3 +62,27 @@ tools-check:
 	    command -v $$tool > /dev/null || { echo "tools-check: $$tool is not installed"; exit 1; }; \
 	done
 	@echo "tools-check: every tool is installed"
+
+# Registers whose next state differs between two synthesized netlists,
+# paired by name, one a line in $@. Every other register and output must be
+# proved equal, so the search has to end with no point left undecided.
+define run_register_compare
+	@rm -rf $(ECO_COMPARE_DIR)/input && mkdir -p $(ECO_COMPARE_DIR)/input
+	@cp $(SYNTH_NETLIST) $(ECO_COMPARE_DIR)/input/frozen.v
+	@cp $(ECO_SYNTH_NETLIST) $(ECO_COMPARE_DIR)/input/patched.v
+	@{ echo "input_paths: ['input/frozen.v', 'input/patched.v']"; \
+	   echo "verilog_design1_top: '$(DESIGN_TOP)'"; echo "verilog_design2_top: '$(DESIGN_TOP)'"; \
+	   echo "liberty_files: [$(foreach lib,$(LIBS_SS) $(MACRO_LIBS),'$(lib)',)]" | sed 's/,\]/]/'; \
+	   echo "registers: paired"; echo "clock: ['core_clk', 'ring_clk', 'scan_clk']"; \
+	   echo "constants: {scan_en: 0, test_mode: 0}"; echo "search: points"; \
+	   echo "max_reported_differences: 100000"; echo "budget_wall_s: 1800"; echo "threads: $(THREADS)"; \
+	   echo "report_json: report.json"; echo "log_file: eqcheck.log"; } > $(ECO_COMPARE_DIR)/job.yaml
+	@cd $$(realpath $(ECO_COMPARE_DIR)) && eqcheck --config job.yaml > run.log 2>&1; \
+	    status=$$?; grep -h 'Verdict' run.log || tail -n 5 run.log; \
+	    test $$status -le 2 || exit 1; \
+	    grep -Eq 'Verdict: (EQUIVALENT|INCONCLUSIVE .*points-left.* 0 are not decided)' run.log \
+	        || { echo "eco_compare: the comparison left points undecided"; exit 1; }
+	@python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+	    print("\n".join(point["golden"].split(":")[0] for point in report["diagnosis"]["failing"]))' \
+	    $(ECO_COMPARE_DIR)/report.json > $@
+endef
