@@ -5,6 +5,7 @@
 include tools/tools.mk
 include flow/flow.mk
 include flow/checks.mk
+include flow/handoff.mk
 include model/model.mk
 include eco/eco.mk
 
