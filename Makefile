@@ -8,6 +8,7 @@ include flow/checks.mk
 include flow/handoff.mk
 include model/model.mk
 include eco/eco.mk
+include flow/eco_layout.mk
 
 SIGNOFF_CONFIG := signoff/lynden_tae.toml
 SIGNOFF_DIR := build/signoff
@@ -25,6 +26,8 @@ help:
 	@echo "make checks      own checks of the routed design"
 	@echo "make model       Murphi models (outside CI)"
 	@echo "make eco-bench-quick  design and bench checks on the patched ECO sources"
+	@echo "make eco-layout  the ECO database from the signed-off layout, in build/eco/flow"
+	@echo "make eco-equivalence  ECO netlist against the patched RTL"
 
 # Bench on the RTL, its coverage, mutants and the lock, as sign-off judges them
 bench:
