@@ -43,7 +43,7 @@
 +
 +Saturating fetch-add (opcode 10) uses the fetch-add adder. Its clamp follows the adder, in the lane region on the spine between the tag and data macros. The sum has overflowed when the old value and the operand have the same sign and bit 63 of the sum differs from it. On overflow the new value is 0x7FFF_FFFF_FFFF_FFFF for a positive old value and 0x8000_0000_0000_0000 for a negative one, so the clamped value depends only on bit 63 of ``old_value`` and is ready early. Only the overflow flag is late, because it waits for the carry into bit 63.
 +
-+The ALU half of the loop is the lane's critical path. On two routed layouts of the frozen RTL it has 46 to 62 ps of slack at SS with derates (from the operand in the execute stage, through the adder, to ``new_value``), and the forwarding half has more than 650 ps. The frozen result select gives ``old_value`` for every code it does not name, opcode 10 included, so it cannot carry the clamped sum. The clamp therefore enters as one last select for each bit, after the frozen result select: it passes the frozen result for every other opcode, the adder's sum for opcode 10 without overflow, and the clamp value on overflow. From the gate delays of that path this costs one gate, about 30 to 40 ps, on every ALU path, which leaves 4 to 32 ps at SS once the clamp's own 5% derate is counted, and the overflow flag with its buffers to the 64 bits still arrives about 40 ps before it is needed. A clamp between the adder and the result select would instead put the flag, its buffers and a multiplexer in series with the sum, about 90 ps, and would miss the period. Clamping after ``new_value`` would leave the ALU path alone, but it would need a flag register in each lane and would change the logic in front of both lanes' ``old_value`` and every write buffer entry, so it is not used.
++The ALU half of the loop is the lane's critical path. On two routed layouts of the frozen RTL it has 46 to 62 ps of slack at SS with derates (from the operand in the execute stage, through the adder, to ``new_value``), and the forwarding half has more than 650 ps. The frozen result select gives ``old_value`` for every code it does not name, opcode 10 included, so it cannot carry the clamped sum. The clamp therefore enters as one last select for each bit, after the frozen result select: it passes the frozen result for every other opcode, the adder's sum for opcode 10 without overflow, and the clamp value on overflow. The overflow flag is taken from the carry into bit 63, which equals bit 63 of the sum when the signs are equal, so it does not wait for the sum's last gate, and the two select controls, each driving all 64 selects, come from x6 SLVT gates. The select costs about 45 ps on the frozen result's path, so after routing the cells of every path into ``new_value`` below the 10 ps setup margin are moved to their SLVT view in place (same footprint, no cell moves). On the closure layout this leaves +15.7 ps in lane A and +34.0 ps in lane B at SS (runs, record "Trials of the saturating fetch-add ECO"). A clamp between the adder and the result select would instead put the flag, its buffers and a multiplexer in series with the sum, about 90 ps, and would miss the period. Clamping after ``new_value`` would leave the ALU path alone, but it would need a flag register in each lane and would change the logic in front of both lanes' ``old_value`` and every write buffer entry, so it is not used.
 +
 +The new select only adds delay to the paths into ``new_value``, so their hold at FF can only improve. The ECO adds two short paths, from bit 63 of ``old_value`` through the clamp value and from the opcode through the flag. Hold buffers that these need go on those branches, never at the ``new_value`` pins, which the add path shares.
 +
@@ -111,6 +111,6 @@
 +
 +Reserved opcodes are now 11 to 15. The frozen bench's reserved-opcode cases move to that range in the ECO's bench patch, which adds the cases of opcode 10.
 +
-+Each lane needs about 6 cells for the overflow flag and the opcode decode, 4 to 8 buffers to spread the flag over the 64 bits, an inverter and 4 to 8 buffers to spread the clamp value (bit 63 of ``old_value`` and its inverse), and one three-way select for each bit, about 80 to 90 cells in all, and about 150 to 160 where a select has to be split into two cells. Hold buffers on the new short paths come on top. Both counts fit the room for about 200 cells that the floorplan leaves in each lane region. The ingress needs 1 to 3 cells at the west end, where its decode has more than 400 ps of slack.
++Each lane takes one select for each of the 64 bits, a buffer on each adder output that feeds a select (the frozen adder's FAx1 outputs are weak), about 8 cells for the opcode decode, the overflow flag and the clamp value, and the sum bits that the frozen logic had folded away: 136 cells in lane A and 137 in lane B in the ECO run, with 26 in the ingress. They fit the room for about 200 cells that the floorplan leaves in each lane region, and the free sites within 10 um of each lane's registers hold more than 4,000 such cells.
 +
 +The fan-in cone of ``new_value`` holds about 1,050 cells in lane A and 1,190 in lane B in the frozen layouts, so the cone cannot be copied whole into that room. The change keeps the adder, the comparators and the result select in place and adds only the flag, the clamp value, their buffers and the last select, which takes the adder's sum net of the frozen netlist. If re-timing the lanes at SS shows the clamp's cost above the loop's slack, the fallback keeps the registers and placement: the last select is merged into a wider cell, and cells on the add path are resized or moved to SLVT in place, within the 25% limit on SLVT cells. Because every new cell feeds only the registers in the table, the frozen netlist is unchanged for every other register, and the patched netlist is checked against the patched RTL for equivalence and timed again at SS and FF.

@@ -528,10 +528,20 @@ def main():
                                              "C": root_net(opcode[1]), "D": root_net((opcode[0][0], opcode[0][1] ^ 1))})
         not_ten = gate("INVx1_ASAP7_75t_R", {"A": is_ten})
         same_sign = gate("XNOR2x2_ASAP7_75t_R", {"A": root_net(old_value[63]), "B": root_net(operand[63])})
-        sign_flip = gate("XOR2x2_ASAP7_75t_R", {"A": sum_nets[63], "B": root_net(old_value[63])})
-        overflow = gate("AND2x2_ASAP7_75t_R", {"A": same_sign, "B": sign_flip})
-        take_sum = gate("NOR2x1_ASAP7_75t_R", {"A": not_ten, "B": overflow})
-        take_clamp = gate("AND2x2_ASAP7_75t_R", {"A": is_ten, "B": overflow})
+        ten_same_sign = gate("AND2x2_ASAP7_75t_R", {"A": is_ten, "B": same_sign})
+
+        # Take the overflow flag from the carry into bit 63 rather than from
+        # the sum bit, which comes a gate and the sum's buffer later. With
+        # equal signs, bit 63 of the sum is that carry.
+        carry_top = find(carries[width - 1])
+        if carry_top is None:
+            sys.exit(f"eco_patch: no net of {lane} carries the carry into bit {width - 1}")
+        master = "XNOR2x2_ASAP7_75t_SL" if carry_top[1] else "XOR2x2_ASAP7_75t_SL"
+        sign_flip = gate(master, {"A": carry_top[0], "B": root_net(old_value[63])})
+        # Each flag drives all 64 selects, so both come from x6 gates
+        take_clamp = gate("AND2x6_ASAP7_75t_SL", {"A": ten_same_sign, "B": sign_flip})
+        no_overflow = gate("NAND2x1_ASAP7_75t_SL", {"A": same_sign, "B": sign_flip})
+        take_sum = gate("AND2x6_ASAP7_75t_SL", {"A": is_ten, "B": no_overflow})
         # The clamp value fans out to 63 selects: give it a buffer of its
         # own, so the register's existing loads keep their wire
         clamp_low = gate("BUFx4_ASAP7_75t_R", {"A": root_net((old_value[63][0], old_value[63][1] ^ 1))})

@@ -302,16 +302,54 @@ detailed_route -output_drc $flow_dir/eco_route_drc.rpt -verbose 1
 global_connect
 check_supplies
 
-# Time the changed layout on its routed wires
-read_routed_parasitics eco_after
-report_lane_slacks "after"
-report [format "after: design setup_worst_slack_ps %.1f hold_worst_slack_ps %.1f" \
-    [sta::worst_slack -max] [sta::worst_slack -min]]
-
+# Free every cell and net again
 foreach inst [$block getInsts] {
     $inst setDoNotTouch 0
 }
 foreach net [$block getNets] {
     $net setDoNotTouch 0
 }
+
+# Time the changed layout on its routed wires
+read_routed_parasitics eco_after
+report_lane_slacks "routed"
+
+# Move the cells of the lanes' late paths into new_value to SLVT in place,
+# pass by pass, until every such path has the setup margin at SS. The SLVT
+# view has the same footprint and pins, so no cell moves and no wire changes.
+set swapped [dict create]
+for {set pass 0} {$pass < 10} {incr pass} {
+    set count 0
+    foreach lane $lanes {
+        set paths [find_timing_paths -to [get_pins "$lane.new_value*/D"] -path_delay max -corner slow \
+            -sort_by_slack -group_path_count 1000 -endpoint_path_count 3 -slack_max $setup_margin]
+        foreach path $paths {
+            foreach point [get_property $path points] {
+                set pin [get_full_name [get_property $point pin]]
+                set inst [$block findInst [string range $pin 0 [string last / $pin]-1]]
+                if {$inst eq "NULL" || [is_register $inst]} continue
+                if {![regexp {^(\w+_ASAP7_75t_)(R|L)$} [[$inst getMaster] getName] -> base]} continue
+                set master [[ord::get_db] findMaster ${base}SL]
+                if {$master eq "NULL" || [$master getWidth] != [[$inst getMaster] getWidth]} continue
+                $inst swapMaster $master
+                dict set swapped [$inst getName] 1
+                incr count
+            }
+        }
+    }
+    if {!$count} break
+}
+set slvt 0
+set cells 0
+foreach inst [$block getInsts] {
+    if {[is_fill $inst] || [[$inst getMaster] getName] eq $tap_cell} continue
+    incr cells
+    incr slvt [string match *_SL [[$inst getMaster] getName]]
+}
+report [format "cells moved to SLVT in place: %d, SLVT cells now %d of %d (%.1f%%)" \
+    [dict size $swapped] $slvt $cells [expr {100.0 * $slvt / $cells}]]
+report_lane_slacks "after"
+report [format "after: design setup_worst_slack_ps %.1f hold_worst_slack_ps %.1f" \
+    [sta::worst_slack -max] [sta::worst_slack -min]]
+
 save_stage eco_route
