@@ -418,7 +418,7 @@ The IR limit is 3% per rail at 0.7 V (21 mV), with the macro powers below added 
 
 ``core_clk`` enters at the south edge just west of the data row (x about 125 um). A trunk runs north into the spine and branches west and east, and the tree builder balances below it. SRAM clock pins are hung on the register tree. Port registers on all four edges must lie within 59 ps (5% of the period) of the mean clock arrival. The insertion delay is planned at 300 ps or less at SS.
 
-As built, each clock mux is one SLVT AO22 cell placed just inside the south edge between its clock pins, behind one small buffer at each pin. The tree builder takes core_clk from the mux in seven to nine levels of SLVT buffers to 27,010 registers and the 18 macro clock pins, each macro pin on a leaf buffer of the register tree. On the layout that ``make gds`` builds, the insertion delay at SS is 275 to 307 ps, 7 ps over the plan, and the port registers lie within -10.7 and +13.7 ps of their mean arrival (runs, record "Sign-off of the frozen outline"). In shift mode scan_clk drives the ring and core trees through both muxes, so the paths between the trees become hold paths there, and the flow repairs them in a stage of its own.
+As built, the core clock pin sits at x = 192.1 um on the south edge, beside the other clock, reset and scan pins, and drives one small SLVT buffer. The core clock mux, one SLVT AO22 cell, is placed at the centroid of the core tree's sinks in the spine (about 198, 74 um), so the trunk runs north from the pin to the mux and the tree grows outward from there. The ring clock's mux stays just inside the south edge between its pins. The tree uses only the fast-output SLVT buffers (BUFx6f, BUFx12f and BUFx16f), and every clock gate is made SLVT after the tree is built, because an RVT gate took 46 ps on the latest path. The tree reaches 27,010 registers and the 18 macro clock pins, each macro pin on a leaf buffer of the register tree. On the closure layout the insertion delay at SS is 257.6 to 296.8 ps, skew 39.2 ps, and the port registers lie within -13.3 and +12.0 ps of their mean arrival (runs, record "Closure of the frozen design"). In shift mode scan_clk drives the ring and core trees through both muxes, so the paths between the trees become hold paths there, and the flow repairs them in a stage of its own.
 
 Timing budget
 -------------
