@@ -1,7 +1,7 @@
-First trial of the saturating fetch-add ECO
-===========================================
+Trials of the saturating fetch-add ECO
+======================================
 
-This run took the saturating signed fetch-add (opcode 10, patches in ``eco/``) into the routed database of commit 09eb01b with ``make eco-layout``, four threads, in 7 minutes 47 seconds with the proof. It proved the ECO netlist equal to the patched RTL and kept every unchanged cell in place, but it missed setup at SS in both lanes, so it is not the ECO database. The layout of the closure run differs from this start only in the scan enable tree. Slack figures rest on the typical-only macro views and are estimates.
+These runs took the saturating signed fetch-add (opcode 10, patches in ``eco/``) into the routed database of commit 09eb01b with ``make eco-layout``, on four threads, about 5 to 8 minutes each with the proof. The first trial proved the ECO netlist equal to the patched RTL and kept every unchanged cell in place, but missed setup at SS in both lanes. Two more trials closed it. The layout of the closure run differs from this start only in the scan enable tree. No whole sign-off run of the ECO has been made yet. Slack figures rest on the typical-only macro views and are estimates.
 
 What changed
 ------------
@@ -58,7 +58,58 @@ Timing
 
 The AO222 costs about 45 ps, and its load on the adder outputs slows them further; the repair resized only the new cells. The plan's estimate of 30 to 40 ps and a margin of 4 to 32 ps did not hold.
 
+Closing setup
+-------------
+
+The first trial's worst path was not the sum but the overflow flag: bit 63 of the sum, its buffer, an XOR, two ANDs and a buffer of 42 loads to the select. The flag now comes from the carry into bit 63, which equals bit 63 of the sum when the signs are equal, so it skips the sum's XOR and buffer. The two select controls each drive all 64 selects and come from x6 SLVT gates. After routing, the stage moves the cells of every path into ``new_value`` below the 10 ps setup margin to their SLVT view in place, pass by pass; the SLVT view has the same footprint and pins, so no cell moves and no wire changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first trial
+     - trial 1
+     - trial 2
+   * - change
+     - AO222 select, flag from the sum
+     - flag from the carry, x2 flag gates, SLVT in place
+     - as trial 1, x6 flag gates
+   * - lane loop at SS, lane A / lane B
+     - -59.5 / -56.2 ps
+     - +12.2 / +9.1 ps
+     - +15.7 / +34.0 ps
+   * - functional setup at SS, WNS / TNS
+     - -77.0 / -7,038.6 ps
+     - +9.1 / 0 ps
+     - +15.7 / 0 ps
+   * - hold at FF, functional / shift
+     - +9.9 / +9.8 ps
+     - +9.9 / +9.8 ps
+     - +9.9 / +9.8 ps
+   * - cells added / removed / moved to SLVT in place
+     - 309 / 28 / 0
+     - 306 / 28 / 37
+     - 306 / 28 / 66
+   * - nets routed again as asked / moved by the router unasked
+     - 639 / 74
+     - 638 / 76
+     - 638 / 67
+   * - unchanged cells moved
+     - 0
+     - 0
+     - 0
+   * - SLVT share
+     - 
+     - 6.1%
+     - 6.1%
+   * - equivalence with the patched RTL
+     - EQUIVALENT
+     - not run
+     - EQUIVALENT
+
+In trial 2 only the frozen result input of the select limits the lanes; through the sum, the flag and the clamp value the slack is 83 to 241 ps. Sign-off's frozen check passes on it (7 of 7 items) and counts 718 nets rerouted and 66 cells resized, within the draft goals of 272 to 400 cells added and 540 to 800 nets rerouted. The specification's estimate of 30 to 40 ps for the select and a flag 40 ps early did not hold until the flag was taken from the carry.
+
 What is next
 ------------
 
-The plan's second fallback is not yet tried: merge the last select into the frozen result select's output stage, or resize and move to SLVT the frozen add-path cells in place. The space is there: the free room near each lane is twenty times the plan's 200 cells, so the lane needs timing, not area. The ECO's sign-off configuration (``signoff/lynden_tae_eco.toml``) and its goals on cells added (272 to 400) and nets rerouted (540 to 800) are drafts until the ECO database meets timing.
+The ECO database of trial 2 has had no whole sign-off run, and its configuration (``signoff/lynden_tae_eco.toml``) is a draft: its start must be the closure run's database, and its sign-off must run the patched RTL for the rtl and bench checks.
