@@ -1,7 +1,7 @@
 Trials of the saturating fetch-add ECO
 ======================================
 
-These runs took the saturating signed fetch-add (opcode 10, patches in ``eco/``) into the routed database of commit 09eb01b with ``make eco-layout``, on four threads, about 5 to 8 minutes each with the proof. The first trial proved the ECO netlist equal to the patched RTL and kept every unchanged cell in place, but missed setup at SS in both lanes. Two more trials closed it. The layout of the closure run differs from this start only in the scan enable tree. No whole sign-off run of the ECO has been made yet. Slack figures rest on the typical-only macro views and are estimates.
+These runs took the saturating signed fetch-add (opcode 10, patches in ``eco/``) into a routed database with ``make eco-layout``, on four threads, about 5 to 8 minutes each with the proof. The first trial started from the layout of commit 09eb01b, the two later ones from the closure run's layout (commit 743e080), which differs from it only in the scan enable tree. The first trial proved the ECO netlist equal to the patched RTL and kept every unchanged cell in place, but missed setup at SS in both lanes; the two later trials closed it. No whole sign-off run of the ECO has been made yet. Slack figures rest on the typical-only macro views and are estimates.
 
 What changed
 ------------
@@ -112,4 +112,4 @@ In trial 2 only the frozen result input of the select limits the lanes; through 
 What is next
 ------------
 
-The ECO database of trial 2 has had no whole sign-off run, and its configuration (``signoff/lynden_tae_eco.toml``) is a draft: its start must be the closure run's database, and its sign-off must run the patched RTL for the rtl and bench checks.
+The ECO database of trial 2 has had no whole sign-off run, and its configuration (``signoff/lynden_tae_eco.toml``) is a draft: its ``except`` list names the cells removed in the first trial, and its design and bench must be the patched ones for the rtl and bench checks.
