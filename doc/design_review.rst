@@ -70,8 +70,8 @@ The plan was reviewed before design work against the requirements alone, by work
    * - D12
      - The port budgets left out uncertainty and derate, and the clock pin could not be both at the middle of the south edge and west of the data row.
      - low
-     - Budgets count from the mean clock arrival, the clock pin is at x about 125 um, and insertion delay is planned at 300 ps or less.
-     - The sdc check of the early sign-off run (``make early``), and ``make clock-report`` on the routed layout (port registers within -12.1 and +15.8 ps of their mean arrival against 59 ps). The whole run's clocks and sdc checks timed out on the frozen layout and are pending.
+     - Budgets count from the mean clock arrival, and insertion delay is planned at 300 ps or less. As built, the clock pin is at x = 192.1 um and the core clock mux sits at the centroid of its sinks.
+     - The sdc and clocks checks of the closure run (runs, record "Closure of the frozen design"), and ``make clock-report`` on its layout (port registers within -13.3 and +12.0 ps of their mean arrival at SS against 59 ps, insertion delay 257.6 to 296.8 ps).
    * - D13
      - A miss picks way 0 and queues its pending mark, which waits because reads win the tag port. An atomic to the evicted word then reads the old row, hits way 0, and its update is lost when the fill overwrites the way; under the same traffic the fill's tag write never lands.
      - high

@@ -85,7 +85,7 @@ The supply pins are the block's M9 straps, as listed in the pin table: 19 for VD
 
 Your grid must land on these straps. Because the block uses M9 itself and the abstract blocks it, the top's M9 straps must lie exactly over the block's, at the same pitch and offset, or the top must bring its supply from its pads or bumps onto the straps directly.
 
-The specification's IR limit is 3% of 0.7 V (21 mV) on each rail, and it is shared between the block and the top. The last sign-off run that measured the drop, "Sign-off of the frozen outline" (layout of commit e8bdea6), found 2.36% (16.5 mV) inside the block at TT on the workload, 119.1 mW in all. That leaves 0.64% (4.5 mV) for the top's grid up to the straps. No drop of the layout of the views is given here, so this figure is an estimate for it. It also rests on the SRAMs' fixed powers (55 mW for the 18 macros), not on a model.
+The specification's IR limit is 3% of 0.7 V (21 mV) on each rail, and it is shared between the block and the top. The closure run's sign-off found 2.36% (16.5 mV) on VDD and 1.60% (11.2 mV) on VSS inside the block at TT on the workload, 119.6 mW in all, with the worst point at the counter register file ``u_counter.ctr_rf[0]`` near the south-west corner. That leaves 0.64% (4.5 mV) on VDD for the top's grid up to the straps. The figure rests on the SRAMs' fixed powers (55 mW for the 18 macros), not on a model, so it is an estimate.
 
 Clocks
 ------

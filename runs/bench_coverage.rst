@@ -78,6 +78,36 @@ The clock mux was then moved to an SLVT cell, which redrew one mutant: the selec
      - 16 of 20
      - 18 of 20
 
+Closure run
+-----------
+
+The RTL changes of the closure (runs, record "Closure of the frozen design") and the exact latency test redrew the mutants. The closure run caught 27 of 30 in all modules and 17 of 20 in control logic (bars 85% and 70%), with lines at 99.9% and branches at 99.6%. The six survivors are listed below with what reading the RTL says of each. They have not yet been simulated alone, and each still needs a test that catches it or a demonstration that it changes nothing at the ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - mutation
+     - reading of the RTL
+   * - 4 (all)
+     - reset value of ``u_counter.slot_bank`` bit 0 inverted (``tae_counter.sv`` line 291)
+     - a walk slot's bank is read only while the slot is busy, and dispatch writes it first, so the reset value should not reach the ports
+   * - 5 (all)
+     - the merge buffer's hand wraps to entry 4 instead of 0 (``tae_counter_bank.sv`` line 646)
+     - changes which entry the victim search starts from, which moves evictions but should not change any count; a test that fills all seven entries in a known order could see the order of register file writes
+   * - 27 (all)
+     - a predecessor compare inverted in ``u_scoreboard.stageable`` (``tae_scoreboard.sv`` line 336)
+     - not understood yet; needs a test of chains whose predecessor entry is staged
+   * - 90 (control)
+     - the second completion port never misses in the merge buffer (``tae_counter_bank.sv`` line 214)
+     - a completion on the second port to a counter that is not in the buffer would update no row; the bench's completions on that port apparently always find their counter resident, so a test needs released atomics that complete to counters not touched for a while
+   * - 99 (control)
+     - ``spare_valid`` stuck at 1 in the event unit's head load (``tae_event.sv`` line 40)
+     - the head register then loads at every edge from the spare; this should lose or repeat events under back-pressure, which the bench's event streams apparently do not produce at the right edges
+   * - 109 (control)
+     - bit 3 of the victim search's place stuck at 0 (``tae_counter_bank.sv`` line 466)
+     - when the hand plus the step passes 7 the search reads the wrong pool bit, which changes only which entry is evicted, like survivor 5
+
 Review rows and counterexamples
 -------------------------------
 

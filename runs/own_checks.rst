@@ -1,7 +1,7 @@
 Own checks on the routed layouts
 ================================
 
-These are the project's checks of what the sign-off command does not measure, run on the layout of the whole sign-off run (commit e8bdea6) and on the last layout (commit e05096e, with the shift hold ECO). Each was first seen to fail on a broken input.
+These are the project's checks of what the sign-off command does not measure, run on the layout of the first whole sign-off run of the frozen outline (commit e8bdea6) and on the closure run's layout (commit 743e080, record "Closure of the frozen design"), with ``make checks``. Each was first seen to fail on a broken input.
 
 Results
 -------
@@ -11,16 +11,16 @@ Results
 
    * - check
      - target
-     - signed layout
-     - last layout
+     - layout of commit e8bdea6
+     - closure layout, commit 743e080
    * - ``make check-targets``: utilization
      - 54%
      - 53.6% (54.0% with taps), 181,113 filler and decap cells left out
-     - 53.4% (53.8% with taps)
+     - 54.1% (54.5% with taps), 181,533 filler and decap cells left out, target 53% to 55%
    * - ``make check-targets``: SLVT share
      - at most 25% of cells
      - 4.9% (LVT 7.8%, RVT 87.3%) of 126,869
-     - 5.4% (LVT 9.3%, RVT 85.3%) of 125,335
+     - 5.9% (LVT 7.8%, RVT 86.3%) of 131,694
    * - ``make check-targets``: pin sides
      - by interface
      - all 740 signal pins on their edges
@@ -28,25 +28,25 @@ Results
    * - ``make clock-report``: core_clk insertion at SS
      - 300 ps or less (plan)
      - 296.0 to 328.6 ps, FAIL
-     - 275.1 to 307.1 ps, FAIL
+     - 257.6 to 296.8 ps, skew 39.2 ps
    * - ``make clock-report``: port registers from their mean, SS
      - within 58.8 ps
      - -12.1 to +15.8 ps
-     - -10.7 to +13.7 ps
+     - -13.3 to +12.0 ps
    * - ``make clock-report``: ring_clk insertion at SS
      - 300 ps or less
      - 160.6 to 166.9 ps
-     - 138.9 to 145.3 ps
+     - 122.5 to 125.3 ps
    * - ``make reset-sim`` on the routed netlist
      - no control output unknown after reset
      - PASS, cmd_ready high 261 edges after the release
-     - PASS
+     - PASS, cmd_ready high 261 edges after the release
    * - ``make scan-sim`` on the routed netlist
      - every chain shifts a flush and a pattern
      - PASS, 16 chains of 1,702 or 1,703, 5,237 cycles, 140 s
-     - PASS, 141 s
+     - PASS, 16 chains of 1,702 or 1,703, 147 s
 
-The reset simulation watches cmd_ready, event_ready, north_req_valid, north_fill_ready, rsp0_valid, rsp1_valid and ring_out_valid. The scan outputs are data, and show the last flop of each chain, which has no reset. scan_clk's insertion delay (332 ps at SS) is reported and not judged, since it shifts at 100 MHz.
+The reset simulation watches cmd_ready, event_ready, north_req_valid, north_fill_ready, rsp0_valid, rsp1_valid and ring_out_valid. The scan outputs are data, and show the last flop of each chain, which has no reset. scan_clk's insertion delay (332 ps at SS on the first layout, 312.5 ps on the closure layout) is reported and not judged, since it shifts at 100 MHz.
 
 Self-tests
 ----------

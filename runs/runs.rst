@@ -116,3 +116,48 @@ Each row is one run of the flow that decided something. The records beside this 
      - not recorded
      - 0
      - 20,281
+   * - RTL register names and counter reads (commit 6e67ed5)
+     - Closure of the frozen design
+     - GDS
+     - +43.4
+     - 0
+     - +6.8 (shift mode +10.0)
+     - 194 tracks over the adjusted capacity, none over the layers'
+     - 0
+     - 20,884
+   * - fast-output clock buffers
+     - Closure of the frozen design
+     - GDS
+     - +23.9
+     - 0
+     - +10.3
+     - 147 tracks over the adjusted capacity, none over the layers'
+     - 0
+     - 20,633
+   * - core clock mux at the centroid of its sinks
+     - Closure of the frozen design
+     - GDS
+     - +27.8
+     - 0
+     - +9.8
+     - 136 tracks over the adjusted capacity, none over the layers'
+     - 0
+     - 20,848
+   * - SLVT clock gates, routed timing after the SPEF (commit cea90b7)
+     - Closure of the frozen design
+     - GDS, whole sign-off run stopped after 55 minutes at an electrical miss
+     - +20.7
+     - 0
+     - +9.9 (shift mode +9.8)
+     - 95 tracks over the adjusted capacity, none over the layers'
+     - 0
+     - 20,810
+   * - scan enable tree repaired on routed wires (commit 743e080)
+     - Closure of the frozen design
+     - GDS, whole sign-off run
+     - +20.7 (sign-off at SS: +35.8)
+     - 0
+     - +9.9 (sign-off at FF: +8.9, shift mode +9.3)
+     - 95 tracks over the adjusted capacity, none over the layers'
+     - 0
+     - 20,810
