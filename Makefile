@@ -22,12 +22,14 @@ help:
 	@echo "make equivalence placed netlist against the RTL"
 	@echo "make early       sign-off's early checks on the placed design"
 	@echo "make gds         the whole layout to GDS"
-	@echo "make signoff     the whole layout, sign-off run and own checks"
+	@echo "make signoff     both levels to GDS with hand-off views, own checks and sign-off"
+	@echo "make handoff     hand-off views of the signed-off layout"
 	@echo "make checks      own checks of the routed design"
 	@echo "make model       Murphi models (outside CI)"
 	@echo "make eco-bench-quick  design and bench checks on the patched ECO sources"
 	@echo "make eco-layout  the ECO database from the signed-off layout, in build/eco/flow"
 	@echo "make eco-equivalence  ECO netlist against the patched RTL"
+	@echo "make eco-handoff hand-off views of the ECO layout"
 
 # Bench on the RTL, its coverage, mutants and the lock, as sign-off judges them
 bench:
@@ -48,8 +50,24 @@ model-selftest:
 ci: bench model-selftest eco-bench-quick eco-model-selftest check-floorplan-selftest place check-floorplan equivalence early
 	@echo "ci: all steps passed"
 
-# The whole layout, the whole sign-off run and the project's own checks.
-# Four cores keep the sign-off run within the machine's memory.
-signoff: gds
-	signoff run $(SIGNOFF_CONFIG) -j 4 --out $(SIGNOFF_DIR)/lynden_tae
+# Both levels: the signed-off layout and its ECO, each to GDS with its
+# hand-off views, own checks and a whole sign-off run. The two runs follow
+# each other, and four cores each keep a run within the machine's memory.
+# SIGNOFF_FLAGS= gives plain runs instead of the release bars.
+SIGNOFF_FLAGS ?= --release
+SIGNOFF_ECO_CONFIG := signoff/lynden_tae_eco.toml
+
+.PHONY: signoff-block signoff-eco
+
+signoff: signoff-block signoff-eco
+	@echo "signoff: both levels run"
+
+signoff-block: gds
+	$(MAKE) --no-print-directory handoff handoff-view-check handoff-compare
 	$(MAKE) --no-print-directory checks
+	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/lynden_tae
+
+signoff-eco: gds
+	$(MAKE) --no-print-directory eco-source
+	$(MAKE) --no-print-directory eco-layout eco-equivalence eco-handoff eco-checks
+	signoff run $(SIGNOFF_ECO_CONFIG) -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/lynden_tae-eco

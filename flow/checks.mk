@@ -58,7 +58,8 @@ reset-sim-selftest: $(SYNTH_NETLIST)
 # broken
 SCAN_NETLIST ?= $(FLOW_DIR)/12_final.v
 SCAN_SELFTEST_NETLIST ?= $(FLOW_DIR)/9_place.v
-SCAN_SIM = python3 tb/scan/scan_sim.py --report $(FLOW_DIR)/scan_chains.rpt \
+SCAN_REPORT ?= $(FLOW_DIR)/scan_chains.rpt
+SCAN_SIM = python3 tb/scan/scan_sim.py --report $(SCAN_REPORT) \
     --kit-models $(PLATFORM_DIR)/verilog/stdcell --simulator '$(call run_netlist_simulation,{files},{top})'
 
 scan-sim:

@@ -10,7 +10,7 @@ ECO_FLOW_DIR := $(ECO_BUILD)/flow
 ECO_LOG_DIR := $(ECO_FLOW_DIR)/logs
 ECO_STAMP_DIR := $(ECO_FLOW_DIR)/stamps
 
-.PHONY: eco-synth eco-layout eco-equivalence
+.PHONY: eco-synth eco-layout eco-equivalence eco-handoff eco-checks
 
 eco-synth: $(ECO_SYNTH_NETLIST)
 
@@ -114,3 +114,17 @@ $(ECO_EQUIVALENCE_DIR)/passed: $(ECO_STAMP_DIR)/equivalence
 	@echo "eco_equivalence: passed"
 
 eco-equivalence: $(ECO_EQUIVALENCE_DIR)/passed
+
+# Hand-off views of the changed layout, written as for the signed-off one
+ECO_HANDOFF_DIR := $(ECO_BUILD)/handoff
+
+eco-handoff: eco-layout
+	$(MAKE) --no-print-directory handoff handoff-view-check HANDOFF_SOURCE=$(ECO_FLOW_DIR) HANDOFF_DIR=$(ECO_HANDOFF_DIR)
+
+# Own checks of the changed layout. The scan chains are those of the
+# signed-off layout, since the change adds no register.
+eco-checks: eco-layout
+	$(MAKE) --no-print-directory check-targets clock-report reset-sim scan-sim \
+	    DEF=$(ECO_FLOW_DIR)/12_final.def SPEF=$(ECO_FLOW_DIR)/12_final.spef NETLIST=$(ECO_FLOW_DIR)/12_final.v \
+	    SCAN_NETLIST=$(ECO_FLOW_DIR)/12_final.v SCAN_REPORT=$(FLOW_DIR)/scan_chains.rpt CHECK_DIR=$(ECO_FLOW_DIR)/checks
+	@echo "eco-checks: all passed"

@@ -8,16 +8,18 @@ HANDOFF_MODES := func shift
 HANDOFF_COMMITTED_DIR ?= $(REPO_ROOT)/constraints/handoff
 LIBS_TT := $(subst _SS_,_TT_,$(LIBS_SS))
 
-HANDOFF_DB := $(FLOW_DIR)/$(HANDOFF_STAGE).odb
-HANDOFF_DEF := $(FLOW_DIR)/$(HANDOFF_STAGE).def
-HANDOFF_FLOW_SPEF := $(FLOW_DIR)/$(HANDOFF_STAGE).spef
-HANDOFF_FLOW_NETLIST := $(FLOW_DIR)/$(HANDOFF_STAGE).v
+# The layout whose views are written, by default the signed-off one
+HANDOFF_SOURCE ?= $(FLOW_DIR)
+HANDOFF_DB := $(HANDOFF_SOURCE)/$(HANDOFF_STAGE).odb
+HANDOFF_DEF := $(HANDOFF_SOURCE)/$(HANDOFF_STAGE).def
+HANDOFF_FLOW_SPEF := $(HANDOFF_SOURCE)/$(HANDOFF_STAGE).spef
+HANDOFF_FLOW_NETLIST := $(HANDOFF_SOURCE)/$(HANDOFF_STAGE).v
 HANDOFF_LOG_DIR := $(HANDOFF_DIR)/logs
 HANDOFF_SESSION := $(FLOW_MK_DIR)/handoff_session.tcl
 SDC_VIEWS := python3 $(FLOW_MK_DIR)/sdc_views.py
 
 export HANDOFF_DIR HANDOFF_STAGE HANDOFF_THREADS LIBS_TT
-export HANDOFF_SOURCE := $(FLOW_DIR)
+export HANDOFF_SOURCE
 
 HANDOFF_GDS := $(HANDOFF_DIR)/$(DESIGN_TOP).gds
 HANDOFF_LEF := $(HANDOFF_DIR)/$(DESIGN_TOP).lef
@@ -48,7 +50,7 @@ define handoff_session
 endef
 
 # Layout, netlist and abstract
-$(HANDOFF_GDS): $(FINAL_GDS)
+$(HANDOFF_GDS): $(HANDOFF_SOURCE)/$(DESIGN_TOP).gds
 	@mkdir -p $(@D)
 	cp $< $@
 

@@ -112,3 +112,13 @@ reason = "the north engine leaves reset idle and only ever loads its five named 
 module = "tae_scoreboard"
 text = ["default: state[e] <= ENTRY_READY;"]
 reason = "the cache codes every lookup outcome as one of the five named outcomes"
+
+# Hand-off files that the adapter top reuses, generated from the layout by
+# make handoff
+[[rebuilt]]
+committed = "constraints/handoff/lynden_tae.pins.csv"
+built = "build/handoff/committed/lynden_tae.pins.csv"
+
+[[rebuilt]]
+committed = "constraints/handoff/lynden_tae.top.sdc"
+built = "build/handoff/committed/lynden_tae.top.sdc"
