@@ -1,6 +1,8 @@
+diff --git a/doc/interface.rst b/doc/interface.rst
+index dd47d80..ae67431 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -213,12 +213,17 @@
+@@ -213,12 +213,17 @@ Every executed atomic reads the 64-bit word at ``address``, writes the new value
     * - 9
       - compare-and-swap
       - operand if old equals compare, else old
@@ -19,7 +21,7 @@
  Response word
  -------------
  
-@@ -236,7 +241,7 @@
+@@ -236,7 +241,7 @@ Response word
       - the command's tag
     * - 83:80
       - ``opcode``
@@ -28,9 +30,11 @@
     * - 86:84
       - ``status``
       - see below
+diff --git a/doc/specification.rst b/doc/specification.rst
+index 6dd1834..bf1c089 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -276,6 +276,21 @@
+@@ -276,6 +276,21 @@ While the release enable of CONTROL is clear, the walker reads no new rows. A re
  
  After a core reset both register files are cleared in parallel in 128 edges. The trigger manager is ready once each bank has picked its first free entry.
  
@@ -52,7 +56,7 @@
  Response unit
  -------------
  
-@@ -482,3 +497,61 @@
+@@ -482,3 +497,76 @@ The models forced or confirmed the rules below. For each rule that a model found
       - `Cache misses and the north port`_
     * - outstanding fill count kept through core resets, since the generation bit alone fails after two resets
       - `Cache misses and the north port`_
@@ -114,3 +118,18 @@
 +Each lane takes one select for each of the 64 bits, a buffer on each adder output that feeds a select (the frozen adder's FAx1 outputs are weak), about 8 cells for the opcode decode, the overflow flag and the clamp value, and the sum bits that the frozen logic had folded away: 136 cells in lane A and 137 in lane B in the ECO run, with 26 in the ingress. They fit the room for about 200 cells that the floorplan leaves in each lane region, and the free sites within 10 um of each lane's registers hold more than 4,000 such cells.
 +
 +The fan-in cone of ``new_value`` holds about 1,050 cells in lane A and 1,190 in lane B in the frozen layouts, so the cone cannot be copied whole into that room. The change keeps the adder, the comparators and the result select in place and adds only the flag, the clamp value, their buffers and the last select, which takes the adder's sum net of the frozen netlist. If re-timing the lanes at SS shows the clamp's cost above the loop's slack, the fallback keeps the registers and placement: the last select is merged into a wider cell, and cells on the add path are resized or moved to SLVT in place, within the 25% limit on SLVT cells. Because every new cell feeds only the registers in the table, the frozen netlist is unchanged for every other register, and the patched netlist is checked against the patched RTL for equivalence and timed again at SS and FF.
++
++The ECO's sign-off configuration bounds the size of the change with two figures of its own, so that a change that takes in more logic than planned, or a router that disturbs more wiring than the change needs, fails sign-off.
++
++.. list-table::
++   :header-rows: 1
++
++   * - figure
++     - bounds
++     - derivation
++   * - ``cells_added``
++     - 272 to 400
++     - Each lane needs 64 selects, 64 buffers on the adder's outputs and about 8 cells of decode, flag and clamp value, 136 cells, so the two lanes need at least 272. The ingress decode adds about 30, and timing and hold repair on the changed nets may add buffers. The upper bound allows 100 cells for both, about a third over the lanes' logic.
++   * - ``nets_rerouted``
++     - 540 to 800
++     - Every added cell drives a new net, and about one existing net per added cell gains or loses a pin (the adder's sum bits, the opcode and operand bits that the flag reads, and the register inputs that the select now drives). That is about two nets for each added cell, 540 at the lower cell bound and 800 at the upper.

@@ -2,6 +2,7 @@
 
 ECO_DIR := eco
 ECO_SOURCE := build/eco/source
+ECO_DESIGN := build/eco/design.json
 ECO_PATCHES := $(sort $(wildcard $(ECO_DIR)/*.patch))
 
 # The sign-off configuration, the design description and every file they
@@ -26,11 +27,12 @@ eco-source:
 	@if find $(ECO_SOURCE) -name '*.rej' -o -name '*.orig' | grep -q .; then \
 	    echo "eco: rejected hunks in $(ECO_SOURCE)"; exit 1; fi
 	@echo "eco: $(words $(ECO_PATCHES)) patches applied in $(ECO_SOURCE)"
+	python3 $(ECO_DIR)/design_json.py $(ECO_SOURCE)/design.json $(ECO_DESIGN) --prefix $(ECO_SOURCE)
 
-# Design and bench checks of sign-off on the patched copy
+# Design and bench checks of the ECO's sign-off configuration, which judges
+# the patched copy
 eco-bench-quick: eco-source
-	cd $(ECO_SOURCE) && signoff run signoff/lynden_tae.toml --only design,bench \
-	    --out $(CURDIR)/build/signoff/eco-bench-quick
+	signoff run signoff/lynden_tae_eco.toml --only lock,design,bench --out build/signoff/eco-bench-quick
 
 # Reference model self-test on the patched copy
 eco-model-selftest: eco-source

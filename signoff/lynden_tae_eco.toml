@@ -1,6 +1,6 @@
 include = "signoff/lynden_tae.limits.toml"
 name = "lynden_tae-eco"
-design = "design.json"
+design = "$eco/design.json"
 
 # The timing audit of 300,000 instances did not finish in the default hour
 patience = 3
@@ -36,6 +36,16 @@ max = 400
 figure = "nets_rerouted"
 min = 540
 max = 800
+
+# The change keeps every pin and clock, so its hand-off files equal the
+# committed ones
+[[rebuilt]]
+committed = "constraints/handoff/lynden_tae.pins.csv"
+built = "$eco/handoff/committed/lynden_tae.pins.csv"
+
+[[rebuilt]]
+committed = "constraints/handoff/lynden_tae.top.sdc"
+built = "$eco/handoff/committed/lynden_tae.top.sdc"
 
 [[macro]]
 name = "fakeram_256x128"
