@@ -82,7 +82,5 @@ define run_register_compare
 	    test $$status -le 2 || exit 1; \
 	    grep -Eq 'Verdict: (EQUIVALENT|INCONCLUSIVE .*points-left.* 0 are not decided)' run.log \
 	        || { echo "eco_compare: the comparison left points undecided"; exit 1; }
-	@python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
-	    print("\n".join(point["golden"].split(":")[0] for point in report["diagnosis"]["failing"]))' \
-	    $(ECO_COMPARE_DIR)/report.json > $@
+	@python3 $(TOOLS_DIR)/changed_registers.py $(ECO_COMPARE_DIR)/report.json > $@
 endef
