@@ -63,7 +63,7 @@ SCAN_SIM = python3 tb/scan/scan_sim.py --report $(SCAN_REPORT) \
     --kit-models $(PLATFORM_DIR)/verilog/stdcell --simulator '$(call run_netlist_simulation,{files},{top})'
 
 scan-sim:
-	$(SCAN_SIM) $(SCAN_NETLIST)
+	$(SCAN_SIM) $(SCAN_NETLIST) $(if $(SCAN_OUT),--out $(SCAN_OUT))
 
 scan-sim-selftest: place
 	$(SCAN_SIM) --selftest $(SCAN_SELFTEST_NETLIST)

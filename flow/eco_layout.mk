@@ -126,5 +126,6 @@ eco-handoff: eco-layout
 eco-checks: eco-layout
 	$(MAKE) --no-print-directory check-targets clock-report reset-sim scan-sim \
 	    DEF=$(ECO_FLOW_DIR)/12_final.def SPEF=$(ECO_FLOW_DIR)/12_final.spef NETLIST=$(ECO_FLOW_DIR)/12_final.v \
-	    SCAN_NETLIST=$(ECO_FLOW_DIR)/12_final.v SCAN_REPORT=$(FLOW_DIR)/scan_chains.rpt CHECK_DIR=$(ECO_FLOW_DIR)/checks
+	    SCAN_NETLIST=$(ECO_FLOW_DIR)/12_final.v SCAN_REPORT=$(FLOW_DIR)/scan_chains.rpt \
+	    SCAN_OUT=$(ECO_BUILD)/scan_sim CHECK_DIR=$(ECO_FLOW_DIR)/checks
 	@echo "eco-checks: all passed"
