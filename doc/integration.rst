@@ -338,6 +338,18 @@ Scan is full, in 16 chains from ``scan_in[i]`` to ``scan_out[i]`` at the south e
 
 Some chains invert, since the scan flop has only an inverted output. Compare shifted data against a pattern that has passed through the chain once. Two copies can share ``scan_clk``, ``scan_en`` and ``test_mode``, and each needs its own 16 chain ports or a top-level stitch of one copy's outputs into the other's inputs.
 
+ECO database
+------------
+
+The ECO database (``lynden_tae-eco``, the saturating fetch-add of the specification's ECO plan) is the signed-off layout with 306 cells added, 28 removed and 66 moved to their SLVT view in place. Its outline, pins, macros, power grid and clock tree are those of the signed-off layout, and no unchanged cell has moved. Its views are built in the same way by ``make eco-handoff``, and everything in this guide holds for them with these differences:
+
+- The pin table and the top constraints built from it are equal to the committed ones, so the top needs no change.
+- The core clock's insertion delay at the registers and the port registers' spread are unchanged (257.6 to 296.8 ps at SS, port registers within -13.3 and +12.0 ps of their mean arrival), by ``make eco-checks`` on the ECO layout.
+- The view check passes within 1.57 ps at SS, 1.33 ps at TT and 1.43 ps at FF.
+- Commands with opcode 10 execute as described in the Lynden-TAE interface after the ECO's patch, instead of being answered with status 1.
+
+These figures come from ``make signoff-eco`` at commit 20c761c, which rebuilt both layouts from a fresh clone.
+
 Estimates
 ---------
 
@@ -346,7 +358,7 @@ The SRAM macros have typical views only, which the block's constraints derate by
 Rebuilding the views
 --------------------
 
-The views are built from the routed layout of a flow folder, by default ``build/flow``. Give another folder, such as the one of an ECO, with ``FLOW_DIR``. The sessions run on 4 threads, one at a time.
+The views are built from the routed layout of a flow folder, by default ``build/flow``. Give another folder with ``HANDOFF_SOURCE`` and the output folder with ``HANDOFF_DIR``. ``make eco-handoff`` does this for the ECO database, into ``build/eco/handoff/``. The sessions run on 4 threads, one at a time.
 
 .. list-table::
    :header-rows: 1

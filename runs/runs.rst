@@ -161,3 +161,30 @@ Each row is one run of the flow that decided something. The records beside this 
      - 95 tracks over the adjusted capacity, none over the layers'
      - 0
      - 20,810
+   * - saturating fetch-add ECO, first trial (start: layout of commit 09eb01b)
+     - Trials of the saturating fetch-add ECO
+     - ECO database with GDS
+     - -77.0
+     - -7,038.6
+     - +9.9 (shift mode +9.8)
+     - not recorded
+     - 0
+     - not recorded
+   * - ECO trial 1, flag from the carry, SLVT in place (start: closure layout)
+     - Trials of the saturating fetch-add ECO
+     - ECO database with GDS
+     - +9.1
+     - 0
+     - +9.9 (shift mode +9.8)
+     - not recorded
+     - 0
+     - not recorded
+   * - ECO trial 2, x6 flag gates (start: closure layout)
+     - Trials of the saturating fetch-add ECO
+     - ECO database with GDS
+     - +15.7
+     - 0
+     - +9.9 (shift mode +9.8)
+     - not recorded
+     - 0
+     - 20,846
