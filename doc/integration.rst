@@ -341,7 +341,7 @@ Some chains invert, since the scan flop has only an inverted output. Compare shi
 ECO database
 ------------
 
-The ECO database (``lynden_tae-eco``, the saturating fetch-add of the specification's ECO plan) is the signed-off layout with 306 cells added, 28 removed and 66 moved to their SLVT view in place. Its outline, pins, macros, power grid and clock tree are those of the signed-off layout, and no unchanged cell has moved. Its views are built in the same way by ``make eco-handoff``, and everything in this guide holds for them with these differences:
+The ECO database, ``lynden_tae-eco``, adds the saturating signed fetch-add (opcode 10). It is the signed-off layout with 306 cells added, 28 removed and 66 moved to their SLVT view in place, as the patched Lynden-TAE specification describes in its section "ECO plan" (``make eco-source`` writes the patched documents to ``build/eco/source/doc/``). Its outline, pins, macros, power grid and clock tree are those of the signed-off layout, and no unchanged cell has moved. Its views are built in the same way by ``make eco-handoff``, and everything in this guide holds for them with these differences:
 
 - The pin table and the top constraints built from it are equal to the committed ones, so the top needs no change.
 - The core clock's insertion delay at the registers and the port registers' spread are unchanged (257.6 to 296.8 ps at SS, port registers within -13.3 and +12.0 ps of their mean arrival), by ``make eco-checks`` on the ECO layout.
