@@ -1,7 +1,7 @@
 Trials of the saturating fetch-add ECO
 ======================================
 
-These runs took the saturating signed fetch-add (opcode 10, patches in ``eco/``) into a routed database with ``make eco-layout``, on four threads, about 5 to 8 minutes each with the proof. The first trial started from the layout of commit 09eb01b, the two later ones from the closure run's layout (commit 743e080), which differs from it only in the scan enable tree. The first trial proved the ECO netlist equal to the patched RTL and kept every unchanged cell in place, but missed setup at SS in both lanes; the two later trials closed it. No whole sign-off run of the ECO has been made yet. Slack figures rest on the typical-only macro views and are estimates.
+These runs took the saturating signed fetch-add (opcode 10, patches in ``eco/``) into a routed database with ``make eco-layout``, on four threads, about 5 to 8 minutes each with the proof. The first trial started from the layout of commit 09eb01b, the two later ones from the closure run's layout (commit 743e080), which differs from it only in the scan enable tree. The first trial proved the ECO netlist equal to the patched RTL and kept every unchanged cell in place, but missed setup at SS in both lanes; the two later trials closed it. Trial 2 became the ECO of release 1.0 (see `Sign-off of the ECO`_). Slack figures rest on the typical-only macro views and are estimates.
 
 What changed
 ------------
@@ -109,7 +109,34 @@ The first trial's worst path was not the sum but the overflow flag: bit 63 of th
 
 In trial 2 only the frozen result input of the select limits the lanes; through the sum, the flag and the clamp value the slack is 83 to 241 ps. Sign-off's frozen check passes on it (7 of 7 items) and counts 718 nets rerouted and 66 cells resized, within the draft goals of 272 to 400 cells added and 540 to 800 nets rerouted. The specification's estimate of 30 to 40 ps for the select and a flag 40 ps early did not hold until the flag was taken from the carry.
 
-What is next
-------------
+Sign-off of the ECO
+-------------------
 
-The ECO database of trial 2 has had no whole sign-off run, and its configuration (``signoff/lynden_tae_eco.toml``) is a draft: its ``except`` list names the cells removed in the first trial, and its design and bench must be the patched ones for the rtl and bench checks.
+Trial 2 is the ECO of release 1.0. ``make signoff-eco`` rebuilt it byte for byte in a fresh clone and its whole sign-off run with the release bars is in the record "Release 1.0". Its configuration now reads the patched copy's design description (``build/eco/design.json``, written by ``make eco-source``), so the design, bench, coverage, mutants, rtl and equiv checks judge the patched RTL and bench. The ``except`` list names the 28 cells that the change removed, all of them in the frozen ingress decode, and sign-off's frozen check finds every name among its changes. The goals are derived in the patched specification's ECO plan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, sign-off frozen and goals checks
+     - value
+     - goal
+   * - cells added
+     - 306
+     - 272 to 400
+   * - cells removed
+     - 28
+     - named in ``except``
+   * - cells resized (SLVT in place)
+     - 66
+     -
+   * - unchanged cells moved
+     - 0
+     - 0 (placement kept)
+   * - nets rerouted
+     - 718
+     - 540 to 800
+   * - ports, pins, pin order, outline, clock tree
+     - unchanged
+     - unchanged
+
+The sign-off count of 718 nets includes the 638 nets that the stage asked the router to route again and the 67 that the router changed unasked. The other 13 were not traced to a cause. At sign-off the lane loop is the ECO level's worst setup path, +33.3 ps at SS from ``u_lane_a.old_value[0]`` to ``u_lane_a.new_value[22]``, where the flow's own timing read +15.7 ps after the change and +60.0 ps before it.
