@@ -348,7 +348,7 @@ The ECO database, ``lynden_tae-eco``, adds the saturating signed fetch-add (opco
 - The view check passes within 1.57 ps at SS, 1.33 ps at TT and 1.43 ps at FF.
 - Commands with opcode 10 execute as described in the Lynden-TAE interface after the ECO's patch, instead of being answered with status 1.
 
-These figures come from ``make signoff-eco`` at commit 20c761c, which rebuilt both layouts from a fresh clone.
+These figures come from the ECO's build in a fresh clone at commit 20c761c and from ``make signoff-eco`` at commit e4e5833 (runs, record "Release 1.0"). The ECO level's whole sign-off run passed with the release bars.
 
 Estimates
 ---------

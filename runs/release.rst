@@ -28,7 +28,7 @@ Runs
    * - ``make signoff-eco``
      - e4e5833
      - the second clone brought to that commit, which changed no layout input, so only the patched copy, the hand-off checks and the own checks ran again before ``signoff run signoff/lynden_tae_eco.toml -j 4 --release``
-     - {{ECO_TIME}}
+     - 2 h 35 min 1 s: patched copy, hand-off checks and own checks 5 min 47 s, sign-off run 2 h 28 min 57 s
 
 The second clone's frozen layout is byte for byte the first clone's (DEF, final netlist and synthesized netlist compared), and its ECO layout is byte for byte the one of trial 2 (runs, record "Trials of the saturating fetch-add ECO"). The first part's sign-off run ended before the second part's started, so only one whole run was under way at a time. The record run is a partial one and ran beside it. The first attempt at the second part asked for ``--release --record`` and stopped at once:
 
@@ -42,7 +42,7 @@ Verdicts
 .. code-block:: text
 
     SIGNOFF PASS lynden_tae: 30 passed; not applicable: frozen, antenna, levels, faults
-{{ECO_VERDICT_LINE}}
+    SIGNOFF PASS lynden_tae-eco: 31 passed; not applicable: antenna, levels, faults
 
 No check is pending at either level. antenna is not applicable because the kit has no antenna rules, levels because the block has no hardened sub-block, faults because neither configuration lists a project-specific fault, and frozen at the block level because the frozen design is the start of the ECO.
 
@@ -66,7 +66,7 @@ Figures
      - ``u_lane_a.old_value[0]`` to ``u_lane_a.new_value[22]``, the lane loop through the new select
    * - static IR drop, VDD / VSS
      - 2.36% / 1.60%
-     - {{E_IR}}
+     - 2.36% / 1.60%
    * - power on the workload at TT
      - 119.6 mW (103.1 mW in the macros)
      - 119.6 mW (103.1 mW in the macros)
@@ -78,16 +78,16 @@ Figures
      - 20,846 um2, 1,208,423 um
    * - rtl check
      - 27,203 of 27,303 registers and every output and macro input proved, the rest equal in 64 random runs of 20,000 cycles
-     - {{E_RTL}}
+     - 27,199 of 27,211 registers and every output and macro input proved equal to the patched RTL, the rest equal in 64 random runs of 20,000 cycles
    * - coverage, lines / branches
      - 99.9% / 99.6%
-     - {{E_COV}}
+     - 99.9% / 99.6%
    * - mutants, all / control
      - 27 of 30 / 17 of 20
-     - {{E_MUT}}
+     - 27 of 30 / 18 of 20
    * - DRC, LVS
      - no marker outside the 16 rules that stock blocks break, in 145 of 722 windows; LVS clean
-     - {{E_DRC}}
+     - no marker outside the 16 rules that stock blocks break, in 145 of 722 windows; LVS clean
    * - bench figures
      - 2.000 atomics per cycle, chain interval 2.000, hit latency 8
      - the same

@@ -188,3 +188,21 @@ Each row is one run of the flow that decided something. The records beside this 
      - not recorded
      - 0
      - 20,846
+   * - release run of the block (commit 176ecf8, fresh clone)
+     - Release 1.0
+     - GDS, whole sign-off run with the release bars, SIGNOFF PASS
+     - +20.7 (sign-off at SS: +35.8)
+     - 0
+     - +9.9 (sign-off at FF: +8.9, shift mode +9.3)
+     - 95 tracks over the adjusted capacity, none over the layers'
+     - 0
+     - 20,810
+   * - release run of the ECO (commit e4e5833, fresh clone)
+     - Release 1.0
+     - ECO database with GDS, whole sign-off run with the release bars, SIGNOFF PASS
+     - +15.7 (sign-off at SS: +33.3)
+     - 0
+     - +9.9 (sign-off at FF: +9.0, shift mode +9.3)
+     - not recorded
+     - 0
+     - 20,846
