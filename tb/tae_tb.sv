@@ -214,6 +214,27 @@ module tae_tb;
     end
   end
 
+  // Print every port transfer with +trace, so that two runs can be compared
+  bit trace_ports = 1'b0;
+
+  initial trace_ports = $test$plusargs("trace");
+
+  always @(posedge core_domain_clk) begin
+    if (trace_ports && core_rst_n) begin
+      if (cmd_valid && cmd_ready) $display("TRACE %0d cmd %h", cycle, cmd_data);
+      if (event_valid && event_ready) $display("TRACE %0d event %h", cycle, event_data);
+      if (rsp0_valid && rsp0_ready) $display("TRACE %0d rsp0 %h", cycle, rsp0_data);
+      if (rsp1_valid && rsp1_ready) $display("TRACE %0d rsp1 %h", cycle, rsp1_data);
+      if (north_req_valid && north_req_ready)
+        $display("TRACE %0d north_req %b %h %h %h", cycle, north_req_write, north_req_addr, north_req_data, north_req_id);
+      if (north_fill_valid && north_fill_ready) $display("TRACE %0d north_fill %h %h", cycle, north_fill_id, north_fill_data);
+    end
+  end
+
+  always @(posedge ring_domain_clk) begin
+    if (trace_ports && ring_out_valid) $display("TRACE ring_out %h", ring_out_data);
+  end
+
   // Reporting
 
   function automatic int total_errors();
