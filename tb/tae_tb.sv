@@ -1031,6 +1031,37 @@ module tae_tb;
     end
     read_back(words);
     settle();
+    counter_pairs();
+  endtask
+
+  // Completions in pairs to counters that are not in the merge buffer, while events to new counters of
+  // the same file take its register file read at every edge. Both heads of the completion queue then
+  // often name one counter that must be read first. Each target holds a post one past its final count.
+  task automatic counter_pairs();
+    logic [47:0] words[$];
+    int targets[$];
+    longint start;
+    for (int i = 0; i < 16; i++) words.push_back(word_address(i % 4, 210 + i / 4, 75));
+    warm(words);
+    settle();
+    for (int parity = 0; parity < 2; parity++) begin
+      targets.delete();
+      for (int c = 0; c < 16; c++) targets.push_back(150 + 2 * c + parity);
+      foreach (targets[c])
+        send(posted(targets[c], verifier.count_of(targets[c]) + 32'd5, OP_FETCH_ADD, words[c], 64'(c)));
+      settle();
+      start = cycle + 8;
+      for (int k = 0; k < 64; k++) begin
+        send(completing(atomic(OP_FETCH_ADD, words[k % 16], 64'(k)), targets[(k / 2) % 16]), start + k);
+        send_event(190 + 2 * (k % 24) + parity, 1, start + k);
+      end
+      settle();
+      foreach (targets[c]) send_event(targets[c], 1);
+      settle();
+      $display("bench: completion pairs to counters with parity %0d done", parity);
+    end
+    read_back(words);
+    settle();
   endtask
 
   task automatic test_counters();
