@@ -1032,6 +1032,7 @@ module tae_tb;
     read_back(words);
     settle();
     counter_pairs();
+    counter_victims();
   endtask
 
   // Completions in pairs to counters that are not in the merge buffer, while events to new counters of
@@ -1062,6 +1063,60 @@ module tae_tb;
     end
     read_back(words);
     settle();
+  endtask
+
+  // Fill each merge buffer with seven new rows after a core reset, replace the first entries in hand order,
+  // and hit every row again but those of the skipped entries. The next new row must take a skipped entry,
+  // wherever the hand stands. With all seven replaced, the hand has wrapped to entry 0.
+  task automatic counter_victims();
+    int rows[$];
+    int skipped[$];
+    int replaced;
+    int order;
+    int row;
+    longint start;
+    for (int round = 0; round < 3; round++) begin
+      replaced = 5 + round;
+      skipped.delete();
+      if (round < 2) skipped.push_back(round + 1);
+      else skipped = '{0, 4};
+      core_reset();
+      rows.delete();
+      for (int r = 0; r < 8 + replaced; r++) rows.push_back(80 + 16 * round + r);
+      start = cycle + 8;
+      order = 0;
+
+      // Seven new rows, then the first entries replaced
+      for (int r = 0; r < 7 + replaced; r++) begin
+        for (int parity = 0; parity < 2; parity++)
+          send_event(2 * rows[r] + parity, 1, start + 4 * order + 2 * parity);
+        order++;
+      end
+
+      // Every entry hit again but the skipped ones
+      for (int e = 0; e < 7; e++) begin
+        if (e inside {skipped}) continue;
+        row = e < replaced ? rows[7 + e] : rows[e];
+        for (int parity = 0; parity < 2; parity++)
+          send_event(2 * row + parity, 1, start + 4 * order + 2 * parity);
+        order++;
+      end
+
+      // One more new row
+      for (int parity = 0; parity < 2; parity++)
+        send_event(2 * rows[7 + replaced] + parity, 1, start + 4 * order + 2 * parity);
+      settle();
+
+      // Check the new row and the rows it may have replaced
+      for (int parity = 0; parity < 2; parity++) begin
+        probe_counter(2 * rows[7 + replaced] + parity, 32'd1, word_address(parity, 60, 76));
+        foreach (skipped[i]) begin
+          row = skipped[i] < replaced ? rows[7 + skipped[i]] : rows[skipped[i]];
+          probe_counter(2 * row + parity, 32'd1, word_address(parity, 60, 76));
+        end
+      end
+      $display("bench: new row after replacing %0d entries of each merge buffer done", replaced);
+    end
   endtask
 
   task automatic test_counters();
