@@ -32,8 +32,10 @@ help:
 	@echo "make eco-handoff hand-off views of the ECO layout"
 
 # Bench on the RTL, its coverage, mutants and the lock, as sign-off judges them
+BENCH_JOBS ?= 8
+
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_DIR)/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(BENCH_JOBS) --out $(SIGNOFF_DIR)/bench
 
 # Quick bench without coverage or mutants, while working
 bench-quick:
@@ -47,8 +49,37 @@ early: place
 model-selftest:
 	python3 -m unittest discover -s tb/model -p 'test_*.py'
 
-ci: bench model-selftest eco-bench-quick eco-model-selftest check-floorplan-selftest place check-floorplan equivalence early
+# Independent steps side by side, within 15 cores. The function checks
+# take 6. The layout keeps its 8 threads, so that its results repeat, and
+# the early checks, which time the placed design on one thread, run beside
+# the floorplan check, the equivalence proof and the ECO's checks. Each
+# step prints its time.
+CI_BENCH_JOBS := 6
+ci_step = t0=$$(date +%s) && $(MAKE) --no-print-directory -j1 $(1) $(2) && echo "ci: $(1) took $$(($$(date +%s) - t0)) s"
+
+.PHONY: ci-function ci-layout ci-early ci-placed
+
+ci:
+	$(MAKE) --no-print-directory -j2 --output-sync=line ci-function ci-layout
 	@echo "ci: all steps passed"
+
+ci-function:
+	@$(call ci_step,bench,BENCH_JOBS=$(CI_BENCH_JOBS))
+	@$(call ci_step,model-selftest)
+
+ci-layout:
+	@$(call ci_step,check-floorplan-selftest)
+	@$(call ci_step,place)
+	$(MAKE) --no-print-directory -j2 --output-sync=line ci-early ci-placed
+
+ci-early:
+	@$(call ci_step,early)
+
+ci-placed:
+	@$(call ci_step,check-floorplan)
+	@$(call ci_step,equivalence)
+	@$(call ci_step,eco-bench-quick,ECO_BENCH_JOBS=4)
+	@$(call ci_step,eco-model-selftest)
 
 # Both levels: the signed-off layout and its ECO, each to GDS with its
 # hand-off views, own checks and a whole sign-off run. The two runs follow

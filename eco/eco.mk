@@ -31,8 +31,10 @@ eco-source:
 
 # Design and bench checks of the ECO's sign-off configuration, which judges
 # the patched copy
+ECO_BENCH_JOBS ?= 8
+
 eco-bench-quick: eco-source
-	signoff run signoff/lynden_tae_eco.toml --only lock,design,bench --out build/signoff/eco-bench-quick
+	signoff run signoff/lynden_tae_eco.toml --only lock,design,bench -j $(ECO_BENCH_JOBS) --out build/signoff/eco-bench-quick
 
 # Reference model self-test on the patched copy
 eco-model-selftest: eco-source
