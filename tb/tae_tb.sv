@@ -1086,14 +1086,14 @@ module tae_tb;
       start = cycle + 8;
       order = 0;
 
-      // Seven new rows, then the first entries replaced
+      // Fill seven new rows, then replace the first entries
       for (int r = 0; r < 7 + replaced; r++) begin
         for (int parity = 0; parity < 2; parity++)
           send_event(2 * rows[r] + parity, 1, start + 4 * order + 2 * parity);
         order++;
       end
 
-      // Every entry hit again but the skipped ones
+      // Hit every entry again but the skipped ones
       for (int e = 0; e < 7; e++) begin
         if (e inside {skipped}) continue;
         row = e < replaced ? rows[7 + e] : rows[e];
@@ -1102,7 +1102,7 @@ module tae_tb;
         order++;
       end
 
-      // One more new row
+      // Send one more new row
       for (int parity = 0; parity < 2; parity++)
         send_event(2 * rows[7 + replaced] + parity, 1, start + 4 * order + 2 * parity);
       settle();
