@@ -9,6 +9,7 @@ include flow/handoff.mk
 include model/model.mk
 include eco/eco.mk
 include flow/eco_layout.mk
+include tools/mutant_proofs.mk
 
 SIGNOFF_CONFIG := signoff/lynden_tae.toml
 SIGNOFF_DIR := build/signoff
@@ -30,6 +31,8 @@ help:
 	@echo "make eco-layout  the ECO database from the signed-off layout, in build/eco/flow"
 	@echo "make eco-equivalence  ECO netlist against the patched RTL"
 	@echo "make eco-handoff hand-off views of the ECO layout"
+	@echo "make mutant-proofs  surviving mutants proved equal to the frozen RTL"
+	@echo "make mutant-proofs-selftest  a caught mutant shown different by the same proof"
 
 # Bench on the RTL, its coverage, mutants and the lock, as sign-off judges them
 BENCH_JOBS ?= 8
