@@ -137,3 +137,5 @@ The twelve runs simulate in 12 to 14 s of one core, before and after these chang
      - 856
 
 With all fifteen cores of the machine, the bench check took 119 s, and the last ``make bench`` before these changes spent 410 s on mutants. Coverage adds one instrumented build and one pass of the twelve runs, about 3 minutes on four cores.
+
+The record "Surviving mutants and CI time" simulates each of these survivors alone and answers it with a test, a proof or the reason why no test exists.

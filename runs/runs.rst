@@ -206,3 +206,5 @@ Each row is one run of the flow that decided something. The records beside this 
      - not recorded
      - 0
      - 20,846
+
+Runs that judge the bench, its mutants and the time of CI, without a new layout, are kept in their own records: "Bench coverage and the second mutants round" and "Surviving mutants and CI time".
