@@ -1,7 +1,7 @@
 Surviving mutants and CI time
 =============================
 
-Release 1.0 left mutants of both benches without a test. A fresh run of the mutants check on each configuration (``signoff run ... --only lock,design,bench,coverage,mutants -j 6``, before any bench change) drew the same survivors as the release runs:
+Release 1.0 left mutants of both benches without a test. A fresh run of the mutants check on each configuration (``signoff run ... --only lock,design,bench,coverage,mutants -j 6``, before any bench change) gave the figures of the release runs:
 
 .. list-table::
    :header-rows: 1
@@ -19,7 +19,7 @@ Release 1.0 left mutants of both benches without a test. A fresh run of the muta
      - 18 of 20
      - 4, 5, 27 (all); 90, 109 (control)
 
-In the patched run the command's own analysis proved survivor 99 equivalent and drew another mutant in its place; in the frozen run the same analysis did not decide it in time, so it stayed a survivor. The numbers are the draw's, and the draw depends only on the RTL, so the new tests did not move it.
+In the patched run the command's own analysis proved mutant 99 equivalent and drew another mutant in its place. In the frozen run the same analysis did not decide it in time, so it stayed a survivor. The numbers are the draw's, and the draw depends only on the RTL, so the new tests did not move it.
 
 How the survivors were simulated
 --------------------------------
