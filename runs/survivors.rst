@@ -44,7 +44,7 @@ The bench prints every port transfer, with its core cycle, when it is given ``+t
    * - 27 (all)
      - a predecessor compare inverted in ``u_scoreboard.stageable`` (``tae_scoreboard.sv`` line 336); in the mutated netlist it inverts one multiplexer output of entry 11's "predecessor in flight" term
      - ``random`` seed 1: a command is accepted at cycle 5,346 instead of 5,345, and two responses on rsp1 to different words swap; ``random`` seed 2: the writeback at cycle 4,837 carries word 0xd2030 instead of 0xd2028 (another victim)
-     - no test: entry 11, a released atomic parked behind a predecessor in entries 0 to 6, replays when the predecessor is freed rather than three edges after it issues, or right behind the predecessor's own replay. The staging that lets a replay go still reads the unmutated predecessor state, so it never replays before its predecessor, and every result and every per-word order is unchanged (a directed case of six posts with the sixth parked behind a miss moved one response by three edges with identical values; 120 further runs of ``random``, ``misses`` and ``backpressure`` with seeds 3 to 42 passed). The specification lets a parked entry replay when its predecessor issues again or is freed, in round-robin order, and the interface bounds latency and rate only for hits without contention, so no bound exists that the difference breaks.
+     - no test: entry 11, a released atomic parked behind a predecessor in entries 0 to 6, replays when the predecessor is freed rather than three edges after it issues, or right behind the predecessor's own replay. The staging that lets a replay go still reads the unmutated predecessor state, so it never replays before its predecessor, and every result and every per-word order is unchanged (a directed case of six posts with the sixth parked behind a miss, written for this study and not kept in the bench, moved one response by three edges with identical values; 120 further runs of ``random``, ``misses`` and ``backpressure`` with seeds 3 to 42 passed). The specification lets a parked entry replay when its predecessor issues again or is freed, in round-robin order, and the interface bounds latency and rate only for hits without contention, so no bound exists that the difference breaks.
    * - 90 (control)
      - the second completion port of register file 1 never misses in the merge buffer (``tae_counter_bank.sv`` line 214)
      - ``rates``: released responses leave one edge later in the distinct-completions burst (1.185 instead of 1.330 atomics per cycle there); ``counters``: both response streams shift one edge at cycle 14,613
@@ -169,6 +169,7 @@ Weaknesses
 - The checker sees an over-count only as an early release, once every completion that could explain it has been answered, and only on counters with a list. The distinct-completions burst of ``rates`` reads back 4 of its 128 counters.
 - The interface says that a traffic pattern of the rates section is sustained and then calls the figures not guaranteed, which limits what a rate check can claim.
 - One random stream drives the bench, the host and the response stalls, so after a mutant's first difference the later traffic differs too. The comparisons above read only the first difference.
+- Each proof holds its run to the first four cores of the cores it may use, so two proofs started side by side share those cores unless each is given its own set (``taskset -c 4-7 make ...``), as the runs above were.
 - In the clean design a replay never issues as a chain, because staging passes through a registered ready bit and the predecessor is at least three edges old. The chained replay path on lane B is reached only by survivor 27, where its results were correct.
 
 CI time
