@@ -1311,6 +1311,7 @@ module tae_tb;
     $display("bench: fills behind writebacks of the same set done");
     check_registers(1'b0);
     miss_queue_order();
+    parked_releases();
   endtask
 
   // A released atomic finds the miss queue too full for lane B and waits, while the north port takes no
@@ -1346,6 +1347,66 @@ module tae_tb;
       settle();
     end
     $display("bench: incoming atomics behind a waiting release done");
+    check_registers(1'b0);
+  endtask
+
+  // Park a release in entry 11 behind a miss to its word W, so that it replays only after the miss
+  // replays. Lane A takes the even entries and lane B the odd ones, and nothing is freed while the
+  // fills are held, so releases to five cold words take entries 1 to 9 and the sixth release lands in
+  // entry 11. The miss comes from an incoming atomic in entry 0 or 4, or from an earlier release of
+  // the list in entry 1 or 5. The fill read ids name the entries, so the progress line shows them.
+  // Fills return oldest first, so that W's fill leads and the other replays compete with entry 11, and
+  // then newest first, so that W's fill comes last and entry 11 can follow the replay of the miss.
+  task automatic parked_releases();
+    string layouts[5] = '{"cccccW", "cccccW", "cccccWW", "WccccW", "ccWccW"};
+    int incoming_cold[5] = '{0, 2, 0, 0, 0};
+    bit incoming_word[5] = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b0};
+    bit late_word[5] = '{1'b0, 1'b0, 1'b1, 1'b0, 1'b1};
+    string layout;
+    logic [47:0] word;
+    logic [47:0] cold[$];
+    string entries;
+    int shape;
+    int counter;
+    set_traffic_pressure(0);
+    for (int variant = 0; variant < 10; variant++) begin
+      shape = variant % 5;
+      layout = layouts[shape];
+      word = word_address(0, 80 + variant, 96);
+      cold.delete();
+      for (int i = 0; i < 7; i++) cold.push_back(word_address(1 + i % 3, 90 + 8 * variant + i, 97));
+      counter = 160 + variant;
+
+      // Post the list
+      for (int i = 0; i < layout.len(); i++) begin
+        if (layout[i] == "W")
+          send(posted(counter, verifier.count_of(counter) + 32'd1, OP_XOR, word, 64'hF0F0 << (4 * i)));
+        else send(posted(counter, verifier.count_of(counter) + 32'd1, OP_FETCH_ADD, cold.pop_front(), 64'(i + 1)));
+      end
+      settle();
+
+      // Miss on W, then release the list behind it
+      host.hold_fills = 1'b1;
+      for (int i = 0; i < incoming_cold[shape]; i++) send(atomic(OP_FETCH_ADD, cold.pop_front(), 64'd7));
+      if (incoming_word[shape]) send(atomic(OP_FETCH_ADD, word, 64'd1000));
+      wait_cycles(20);
+      send_event(counter, 1);
+      wait_cycles(60);
+      if (late_word[shape]) begin
+        send(atomic(OP_SWAP, word, 64'h1234_5678));
+        wait_cycles(20);
+      end
+
+      // Let the fills go in a fixed order
+      entries = "";
+      foreach (host.reads[i]) entries = {entries, $sformatf(" %0d", host.reads[i].id[5:0])};
+      host.fill_order = variant < 5 ? 1 : 2;
+      host.hold_fills = 1'b0;
+      settle();
+      host.fill_order = 0;
+      $display("bench: release parked behind a miss, layout %s, fills %s, reads from entries%s", layout,
+               variant < 5 ? "oldest first" : "newest first", entries);
+    end
     check_registers(1'b0);
   endtask
 

@@ -34,6 +34,7 @@ module tae_tb_host (
   int fill_delay_max = 24;
   int fill_gap_percent = 0;
   bit hold_fills = 1'b0;
+  int fill_order = 0;  // 0 any due read, 1 oldest first, 2 newest first
   bit hold_requests = 1'b0;
 
   // State
@@ -141,13 +142,15 @@ module tae_tb_host (
     end
   endfunction
 
-  // Pick any read whose delay has passed, so fills return out of order
+  // Pick any read whose delay has passed, so fills return out of order, unless a fixed order is set
   function automatic int choose_fill();
     int ready_reads[$];
     foreach (reads[i])
       if (reads[i].due <= cycle)
         ready_reads.push_back(i);
     if (ready_reads.size() == 0) return -1;
+    if (fill_order == 1) return ready_reads[0];
+    if (fill_order == 2) return ready_reads[$];
     return ready_reads[$urandom_range(ready_reads.size() - 1)];
   endfunction
 
