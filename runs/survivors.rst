@@ -43,8 +43,8 @@ The bench prints every port transfer, with its core cycle, when it is given ``+t
      - no test: the search still covers all seven entries and takes only allowed victims, dirty rows are written back whichever is taken, so no count is lost and no bank stalls. Only which row stays resident changes, and with it the edge of later releases. The interface specification gives no release latency, leaves the order of releases of two lists to the block and states the counter rates as measured, not guaranteed, so no bound exists that the difference breaks.
    * - 27 (all)
      - a predecessor compare inverted in ``u_scoreboard.stageable`` (``tae_scoreboard.sv`` line 336); in the mutated netlist it inverts one multiplexer output of entry 11's "predecessor in flight" term
-     - ``random`` seed 1: a command is accepted at cycle 5,346 instead of 5,345, and two responses on rsp1 to different words swap; ``random`` seed 2: the writeback at cycle 4,837 carries word 0xd2030 instead of 0xd2028 (another victim)
-     - no test: entry 11, a released atomic parked behind a predecessor in entries 0 to 6, replays when the predecessor is freed rather than three edges after it issues, or right behind the predecessor's own replay. The staging that lets a replay go still reads the unmutated predecessor state, so it never replays before its predecessor, and every result and every per-word order is unchanged (a directed case of six posts with the sixth parked behind a miss, written for this study and not kept in the bench, moved one response by three edges with identical values; 120 further runs of ``random``, ``misses`` and ``backpressure`` with seeds 3 to 42 passed). The specification lets a parked entry replay when its predecessor issues again or is freed, in round-robin order, and the interface bounds latency and rate only for hits without contention, so no bound exists that the difference breaks.
+     - ``random`` seed 1: a command is accepted at cycle 5,346 instead of 5,345, and two responses on rsp1 to different words swap; ``random`` seed 2: the writeback at cycle 4,837 carries word 0xd2030 instead of 0xd2028 (another victim); ``misses``: in the ``parked_releases`` task the release to the parked word (tag 878e) leaves at cycle 34,274 instead of 34,273 and a release to a cold word moves one edge earlier, and each of the ten variants moves responses by one to three edges
+     - no test: entry 11, a released atomic parked behind a predecessor in entries 0 to 6, replays when the predecessor is freed rather than three edges after it issues, or right behind the predecessor's own replay. The staging that lets a replay go still reads the unmutated predecessor state, so it never replays before its predecessor, and every result and every per-word order is unchanged (the ``parked_releases`` task of ``misses`` parks the release in entry 11 behind a miss in ten variants and changes only response edges, with identical values; 120 further runs of ``random``, ``misses`` and ``backpressure`` with seeds 3 to 42 passed). The specification lets a parked entry replay when its predecessor issues again or is freed, in round-robin order, and the interface bounds latency and rate only for hits without contention, so no bound exists that the difference breaks.
    * - 90 (control)
      - the second completion port of register file 1 never misses in the merge buffer (``tae_counter_bank.sv`` line 214)
      - ``rates``: released responses leave one edge later in the distinct-completions burst (1.185 instead of 1.330 atomics per cycle there); ``counters``: both response streams shift one edge at cycle 14,613
