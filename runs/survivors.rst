@@ -109,17 +109,18 @@ Survivor 4 is also a survivor of the patched draw. The ECO's patches change the 
 New tests
 ---------
 
-Both new tasks run at the end of ``counters``, after ``counter_evictions``:
+Two new tasks run at the end of ``counters``, after ``counter_evictions``, and a third at the end of ``misses``:
 
 - ``counter_pairs`` sends, for each register file, incoming atomics that complete twice in a row to each of 16 counters while events to 24 new counters of the same file take the register file's read at every edge. Each target counter holds a post one past its final count, and a last event of 1 releases it, so an extra or a lost completion shows as an early or a missing release.
 - ``counter_victims`` runs three rounds, each after a core reset. Seven new rows fill each merge buffer, the first five, six or seven entries are replaced in hand order, every row is hit again except entry 1, entry 2, or entries 0 and 4, and one more new row follows. The new row and the rows it may have replaced are then read back through a release at threshold 1.
+- ``parked_releases`` parks a release in scoreboard entry 11 behind a miss to its word, in ten variants: five list layouts (the miss from an incoming atomic in entry 0 or 4, or from an earlier release of the list in entry 1 or 5, and in two of them a second atomic to the word), each with the fills returned oldest first and newest first. It reaches the case where survivor 27 changes the ports, and the checker holds every value and the per-word order there. Lane B takes the lowest free odd entry, which the specification does not state, and the task does not fail if the aimed entry is missed. Its progress line prints the entries that the fill reads name, and in every seed they were the aimed ones.
 
-With the new tasks, 90 fails only ``counters`` and 109 fails only ``counters``; the other four survivors pass every run. Every run passes with no mutant on. The twelve runs simulate in 14.9 s instead of 13.8 s (the sign-off figure ``rtl_simulation_s``); ``counters`` now runs 19,118 cycles instead of 15,081.
+With the new tasks, 90 fails only ``counters`` and 109 fails only ``counters``. The other four survivors pass every run, 27 with the differences given above. Every run passes with no mutant on. The twelve runs simulate in 16.0 s instead of 13.8 s (the sign-off figure ``rtl_simulation_s`` of the record run, against the first run of this record), well within the command's 40 s. ``counters`` now runs 19,118 cycles instead of 15,081, and ``misses`` 37,024 instead of 34,167.
 
 Figures after
 -------------
 
-The figures come from the record runs of this bench, ``signoff run signoff/lynden_tae.toml --only lock,design,bench,gatesim,coverage,mutants --record -j 6`` and the same on ``signoff/lynden_tae_eco.toml`` with 7 jobs, at commit b71f2b1 with the patched copy made from it. Both passed every check they ran, gate-level simulation of all twelve runs on the synthesized and the final netlists included (24 of 24 items each). The bench's rate figures did not move, so ``runs/signoff.csv`` was rewritten with the same values.
+The figures come from the record runs of the final bench, ``signoff run signoff/lynden_tae.toml --only lock,design,bench,gatesim,coverage,mutants --record -j 7`` and the same on ``signoff/lynden_tae_eco.toml``, side by side at commit ba255c1 with the patched copy made from it. An earlier pair of record runs at commit b71f2b1, before the ``misses`` task, gave the same figures. Both passed every check they ran, gate-level simulation of all twelve runs on the synthesized and the final netlists included (24 of 24 items each). The bench's rate figures did not move, so ``runs/signoff.csv`` was rewritten with the same values.
 
 .. list-table::
    :header-rows: 1
@@ -156,9 +157,9 @@ The figures come from the record runs of this bench, ``signoff run signoff/lynde
      - 99.6%
    * - mutants check time
      - 651 s (6 jobs)
-     - 1,196 s (6 jobs, beside another run)
+     - 910 s (7 jobs, beside the other record run)
      - 622 s (6 jobs)
-     - 865 s (7 jobs)
+     - 877 s (7 jobs, beside the other record run)
 
 The sign-off command counts 4 and 99 as survivors, since its own analysis does not decide them in its time; the proofs above answer them. The ECO's patches still apply with fuzz 0, and its bench carries the new tasks.
 
