@@ -176,7 +176,7 @@ Weaknesses
 CI time
 -------
 
-CI ran every step in one line, so the mutants check and the early checks, the two long steps, followed each other. Each step was timed in a clean clone with an empty ``HOME`` on the 15-core machine, with one equivalence proof of about three cores running beside it (load average 9 to 15):
+CI ran every step in one line, so the mutants check and the early checks, the two long steps, followed each other. Each step was timed in a clean clone with an empty ``HOME`` on the 15-core machine. The first two runs had one equivalence proof of about three cores running beside them (load average 9 to 15), the final run had the machine to itself. The final run is of the release's bench, with all three new tasks:
 
 .. list-table::
    :header-rows: 1
@@ -184,55 +184,67 @@ CI ran every step in one line, so the mutants check and the early checks, the tw
    * - step
      - before, commit 1305a6e (s)
      - after, commit b71f2b1 (s)
+     - final, commit a2b5c79 (s)
      - lane after
    * - install and tool check
      - 7
-     - 7
+     - not timed alone
+     - not timed alone
      - first
    * - ``bench``: lock, design, bench, coverage, mutants
      - 574 (8 jobs)
      - 577 (6 jobs)
+     - 533 (6 jobs)
      - function
    * - ``model-selftest``
      - 0
      - 0
+     - 1
      - function
    * - ``check-floorplan-selftest``
      - 1
+     - 0
      - 0
      - layout
    * - ``place``: synthesis to legal placement
      - 125
      - 139
+     - 124
      - layout
    * - ``early``
      - 758
      - 665
+     - 656
      - layout, beside the next four
    * - ``check-floorplan``
      - 14
+     - 12
      - 12
      - layout
    * - ``equivalence``
      - 133
      - 149
+     - 117
      - layout
    * - ``eco-bench-quick``
      - 70 (default jobs)
      - 82 (4 jobs)
+     - 79 (4 jobs)
      - layout
    * - ``eco-model-selftest``
      - 0
      - 2
+     - 1
      - layout
    * - whole ``.ci/run``
      - 1,682 (28 min 2 s)
      - 809 (13 min 29 s)
+     - 785 (13 min 5 s)
      -
 
-Two steps take almost all the time. The mutants check is most of ``bench`` (571 s of its 574), and the early checks spend about ten minutes timing the placed design on one thread. Neither can be made shorter without dropping a check, so they now run side by side. ``make ci`` starts two lanes. The function lane runs the bench checks with 6 jobs and then the model's self-test. The layout lane runs synthesis and placement with the flow's 8 threads, and then the early checks on one thread beside the floorplan check, the equivalence proof (8 threads, about 2.5 minutes) and the ECO's design and bench checks with 4 jobs. At the most, 6 + 8 + 1 = 15 threads run at once, and the tools keep their thread counts, so the layout and the proof repeat exactly. The critical path is now the layout lane: placement and the early checks, about 13.5 minutes. Each step prints ``ci: STEP took N s``.
+Two steps take almost all the time. The mutants check is most of ``bench`` (571 s of its 574), and the early checks spend about ten minutes timing the placed design on one thread. Neither can be made shorter without dropping a check, so they now run side by side. ``make ci`` starts two lanes. The function lane runs the bench checks with 6 jobs and then the model's self-test. The layout lane runs synthesis and placement with the flow's 8 threads, and then the early checks on one thread beside the floorplan check, the equivalence proof (8 threads, about 2.5 minutes) and the ECO's design and bench checks with 4 jobs. At the most, 6 + 8 + 1 = 15 threads run at once, and the tools keep their thread counts, so the layout and the proof repeat exactly. The critical path is now the layout lane: placement and the early checks, about 13 minutes. Each step prints ``ci: STEP took N s``.
 
-The "after" run also carried the two new bench tasks, which add about 4,000 cycles to ``counters``. No check was dropped and no bar changed.
+The run at b71f2b1 carried the two new tasks of ``counters``, the final run also the task of ``misses``. No check was dropped and no bar changed.
 
 Undecided points of the rtl check
 ---------------------------------
