@@ -80,7 +80,11 @@ ci-early:
 
 ci-placed:
 	@$(call ci_step,check-floorplan)
+	@$(call ci_step,spare-census,DEF=$(FLOW_DIR)/9_place.def)
+	@$(call ci_step,spare-census-selftest)
+	@$(call ci_step,hold-report-selftest)
 	@$(call ci_step,equivalence)
+	@$(call ci_step,check-scan-order)
 	@$(call ci_step,eco-bench-quick,ECO_BENCH_JOBS=4)
 	@$(call ci_step,eco-model-selftest)
 

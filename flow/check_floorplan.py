@@ -65,21 +65,26 @@ class Check:
             self.fail(f"the die is {width:g} x {height:g} um, the settings give "
                       f"{self.settings['die_width']:g} x {self.settings['die_height']:g}")
 
-    def utilization_target(self):
-        """The placed design is held to the routed target less the growth that
+    def utilization_bounds(self):
+        """The placed design is held to the routed bounds less the growth that
         the clock tree and the repairs bring."""
         if "placement_growth" not in self.settings:
-            self.fail("the settings give no placement_growth, so the placed utilization has no target")
-            return None, None
-        return self.settings["utilization_target"] - self.settings["placement_growth"], "placed"
+            self.fail("the settings give no placement_growth, so the placed utilization has no bounds")
+            return None
+        growth = self.settings["placement_growth"]
+        return [value - growth for value in self.routed_bounds()], "placed"
+
+    def routed_bounds(self):
+        """Predicted figure, floor and ceiling of the routed utilization."""
+        return [self.settings[key] for key in ("utilization_predicted", "utilization_floor", "utilization_ceiling")]
 
     def utilization(self):
         """Cells and macros over the core. Taps, fillers and decaps (LEF classes
         CORE WELLTAP and CORE SPACER) are left out, so a routed DEF gives the
-        figure of the placed one."""
+        figure of the placed one. Spare cells count, and their share is shown."""
         core = self.core()
         core_area = (core[2] - core[0]) * (core[3] - core[1])
-        cell_area = macro_area = tap_area = fill_area = 0.0
+        cell_area = macro_area = tap_area = fill_area = spare_area = 0.0
         fill_cells = 0
         for name, component in self.design.components.items():
             master = self.masters.get(component["master"])
@@ -96,18 +101,25 @@ class Check:
                 fill_cells += 1
             else:
                 cell_area += area
+                if name.startswith("spare_"):
+                    spare_area += area
         used = (cell_area + macro_area) / core_area
-        target, stage = self.utilization_target()
-        if target is None:
+        bounds = self.utilization_bounds()
+        if bounds is None:
             return
-        tolerance = self.settings["utilization_tolerance"]
+        (predicted, floor, ceiling), stage = bounds
         print(f"check: utilization {100 * used:.1f}% (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, "
-              f"core {core_area:.0f} um2), {stage} target {100 * target:.1f}% +- {100 * tolerance:.0f}")
-        print(f"check: left out of it: taps {tap_area:.0f} um2 ({100 * (used + tap_area / core_area):.1f}% with them), "
+              f"core {core_area:.0f} um2), {stage} prediction {100 * predicted:.1f}%, "
+              f"bounds {100 * floor:.1f}% to {100 * ceiling:.1f}%, outline basis {100 * self.settings['utilization_target']:.0f}%")
+        print(f"check: spare cells {spare_area:.0f} um2 ({100 * spare_area / core_area:.2f} points of it); "
+              f"left out of it: taps {tap_area:.0f} um2 ({100 * (used + tap_area / core_area):.1f}% with them), "
               f"{fill_cells} filler and decap cells {fill_area:.0f} um2")
-        if abs(used - target) > tolerance:
-            self.fail(f"utilization {100 * used:.1f}% is off the {100 * target:.1f}% {stage} target "
-                      f"by more than {100 * tolerance:.0f} points")
+        if used > ceiling:
+            self.fail(f"utilization {100 * used:.1f}% is above the {100 * ceiling:.1f}% {stage} ceiling: "
+                      f"the layout has outgrown the outline")
+        if used < floor:
+            self.fail(f"utilization {100 * used:.1f}% is below the {100 * floor:.1f}% {stage} floor: "
+                      f"the layout has lost cells")
 
     def macros(self):
         halo = self.settings["macro_halo"]

@@ -17,8 +17,8 @@ FLAVOUR_SUFFIX = re.compile(r"_ASAP7_75t_(SL|L|R)$")
 
 
 class Targets(Check):
-    def utilization_target(self):
-        return self.settings["utilization_target"], "routed"
+    def utilization_bounds(self):
+        return self.routed_bounds(), "routed"
 
     def statements(self):
         for section, declared in self.design.declared.items():
@@ -65,33 +65,39 @@ class Targets(Check):
         return self.failures
 
 
-def check(def_path, settings_path, lefs):
+def check(def_path, settings_path, lefs, overrides=None):
     masters, layers, sites = read_lefs(lefs)
     print(f"check: reading {def_path}")
     design = read_def(def_path)
     settings = read_settings(settings_path)
+    settings.update(overrides or {})
     print(f"check: {len(design.components)} cells, {len(design.pins)} pins")
     return Targets(design, masters, layers, sites, settings).run()
 
 
-# Broken inputs in tests/cases, each with failures that the check must raise.
-# The case's filler and decap cells would bring utilization to 54.5%.
+# Broken inputs in tests/cases, each with settings changed for the test and
+# the failures that the check must raise. The case's filler and decap cells
+# would bring utilization to 54.5%. The second run lowers the ceiling under
+# the case's figure, so that the ceiling is seen to fail too.
 SELF_TESTS = [
-    ("targets_broken.def", [
+    ("targets_broken.def", {}, [
         "SLVT share 40.0% is above the 25% limit",
-        "utilization 17.5% is off the 54.0% routed target",
+        "utilization 17.5% is below the 51.6% routed floor",
         "port rsp0_valid of 'response 0' is on the west edge, not the east",
         "cell lost_cell is not placed",
         "the DEF declares 15 components, 14 were read",
+    ]),
+    ("targets_broken.def", {"utilization_floor": 0.10, "utilization_ceiling": 0.15}, [
+        "utilization 17.5% is above the 15.0% routed ceiling",
     ]),
 ]
 
 
 def self_test(settings_path, lefs, cases):
     passed = failed = 0
-    for def_name, expected in SELF_TESTS:
-        print(f"self-test: {def_name}")
-        failures = check(os.path.join(cases, def_name), settings_path, lefs)
+    for def_name, overrides, expected in SELF_TESTS:
+        print(f"self-test: {def_name} {overrides or ''}")
+        failures = check(os.path.join(cases, def_name), settings_path, lefs, overrides)
         for text in expected:
             if any(text in failure for failure in failures):
                 passed += 1

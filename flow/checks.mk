@@ -15,10 +15,11 @@ RESET_RUN = python3 tb/reset/run_reset.py --kit-models $(PLATFORM_DIR)/verilog/s
 
 # Every check of the routed design, and every self-test
 checks: final
-	$(MAKE) --no-print-directory check-targets clock-report reset-sim scan-sim NETLIST=$(FLOW_DIR)/12_final.v
+	$(MAKE) --no-print-directory check-targets clock-report reset-sim scan-sim spare-census hold-report NETLIST=$(FLOW_DIR)/12_final.v
 	@echo "checks: all passed"
 
-checks-selftest: check-targets-selftest clock-report-selftest reset-sim-selftest scan-sim-selftest
+checks-selftest: check-targets-selftest clock-report-selftest reset-sim-selftest scan-sim-selftest spare-census-selftest \
+    hold-report-selftest
 	@echo "checks-selftest: all passed"
 
 # Utilization, pin edges and SLVT share of a placed or routed DEF
@@ -55,15 +56,67 @@ reset-sim-selftest: $(SYNTH_NETLIST)
 
 # Scan shift through every chain of a stitched netlist, by default the
 # routed one, and the self-test, which must fail on a copy with one chain
-# broken
+# broken. The chains are stitched after global placement and
+# reordered after the clock tree, so the routed netlist goes with the
+# second chain report and the placed one with the first.
 SCAN_NETLIST ?= $(FLOW_DIR)/12_final.v
 SCAN_SELFTEST_NETLIST ?= $(FLOW_DIR)/9_place.v
-SCAN_REPORT ?= $(FLOW_DIR)/scan_chains.rpt
-SCAN_SIM = python3 tb/scan/scan_sim.py --report $(SCAN_REPORT) \
+SCAN_REPORT ?= $(FLOW_DIR)/scan_chains_ordered.rpt
+SCAN_SELFTEST_REPORT ?= $(FLOW_DIR)/scan_chains.rpt
+SCAN_SIM = python3 tb/scan/scan_sim.py \
     --kit-models $(PLATFORM_DIR)/verilog/stdcell --simulator '$(call run_netlist_simulation,{files},{top})'
 
 scan-sim:
-	$(SCAN_SIM) $(SCAN_NETLIST) $(if $(SCAN_OUT),--out $(SCAN_OUT))
+	$(SCAN_SIM) --report $(SCAN_REPORT) $(SCAN_NETLIST) $(if $(SCAN_OUT),--out $(SCAN_OUT))
 
 scan-sim-selftest: place
-	$(SCAN_SIM) --selftest $(SCAN_SELFTEST_NETLIST)
+	$(SCAN_SIM) --report $(SCAN_SELFTEST_REPORT) --selftest $(SCAN_SELFTEST_NETLIST)
+
+.PHONY: spare-census spare-census-selftest hold-report hold-report-selftest
+
+# Spare cells of a placed or routed layout, by type and group. The count is
+# the specification's spare budget (section "Spare cells").
+SPARE_GATES := 880
+
+spare-census:
+	python3 flow/spare_census.py $(DEF) --lef $(KIT_LEFS) --expect $(SPARE_GATES) --region
+
+spare-census-selftest:
+	python3 flow/spare_census.py --self-test --lef $(KIT_LEFS)
+
+# Hold buffers of a routed layout by where they sit
+hold-report:
+	@mkdir -p $(CHECK_DIR)
+	python3 flow/hold_buffers.py $(DEF) --lef $(KIT_LEFS) --json $(CHECK_DIR)/hold_buffers.json
+
+hold-report-selftest:
+	python3 flow/hold_buffers.py --self-test --lef $(KIT_LEFS)
+
+.PHONY: hold-compare
+
+# The flow's hold at FF on each wire model that a repair stage uses, against
+# sign-off's figures of the same routed layout, endpoint by endpoint. The
+# stage margins in the settings come from this (specification, section
+# "Hold margins"). HOLD_SIGNOFF is the out folder of a sign-off run with
+# the slack check on HOLD_DB's layout.
+HOLD_DB ?= $(FLOW_DIR)/12_final.odb
+HOLD_DEF ?= $(FLOW_DIR)/12_final.def
+HOLD_SIGNOFF ?= $(SIGNOFF_DIR)/lynden_tae
+HOLD_DIR ?= $(CHECK_DIR)/hold_compare
+HOLD_WIRE_MODELS := placement global_route extracted
+
+hold-compare:
+	@mkdir -p $(HOLD_DIR)
+	@for mode in func shift; do \
+	    test -s $(HOLD_SIGNOFF)/timing/$$mode/FF/sta.tsv \
+	        || { echo "hold-compare: $(HOLD_SIGNOFF)/timing/$$mode/FF/sta.tsv is missing or empty"; exit 1; }; \
+	    for wires in $(HOLD_WIRE_MODELS); do \
+	        echo "hold-compare: $$mode mode, $$wires wires"; \
+	        HOLD_DB=$(HOLD_DB) HOLD_MODE=$$mode HOLD_WIRES=$$wires HOLD_OUT=$(HOLD_DIR)/$$mode.$$wires.end \
+	            FLOW_DIR=$(HOLD_DIR) $(call run_layout,flow/hold_endpoints.tcl) > $(HOLD_DIR)/$$mode.$$wires.log 2>&1 \
+	            || { tail -n 20 $(HOLD_DIR)/$$mode.$$wires.log; exit 1; }; \
+	        python3 flow/hold_compare.py $(HOLD_DIR)/$$mode.$$wires.end $(HOLD_SIGNOFF)/timing/$$mode/FF/sta.tsv \
+	            $(HOLD_DEF) > $(HOLD_DIR)/$$mode.$$wires.txt; status=$$?; \
+	        cat $(HOLD_DIR)/$$mode.$$wires.txt; test $$status -eq 0 || exit 1; \
+	    done; \
+	done

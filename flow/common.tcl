@@ -28,6 +28,15 @@ if {[llength $kit_corners] > 1} {
     }
 }
 
+# Repair hold with the kit's hold cells, which the layout frees for this
+# repair alone. They fall under the weak-size pattern of the dont-use list,
+# which synthesis shares, so the frozen netlist does not change.
+proc repair_hold {margin args} {
+    unset_dont_use $::env(HOLD_CELLS)
+    repair_timing -hold -hold_margin $margin {*}$args
+    set_dont_use $::env(HOLD_CELLS)
+}
+
 # Print a line of the stage's report, which make shows
 proc report {message} {
     puts "flow: $message"

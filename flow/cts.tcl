@@ -139,11 +139,11 @@ foreach mux {u_core_clock_mux u_ring_clock_mux} {
 # Read the constraints again with the tree in place
 read_tree_constraints $env(SDC_FUNC)
 
-# Repair setup, then hold at both corners, and legalize
+# Repair setup at both corners, and legalize. Hold is repaired in the next
+# stage, once the scan chains follow the tree.
 estimate_parasitics -placement
 repair_design -case_ports
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 
 set placement_report $flow_dir/check_cts_placement.rpt

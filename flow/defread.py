@@ -13,6 +13,7 @@ class Def:
         self.blockages = []
         self.rows = []
         self.declared = {}
+        self.unparsed = []
 
 
 def unescape(name):
@@ -47,6 +48,8 @@ def read_def(path, nets=False):
                     design.declared[section] = int(words[1])
                 continue
             if text.startswith("END " + section):
+                if statement.strip():
+                    design.unparsed.append((section, statement.strip()))
                 section = None
                 continue
             statement += " " + text
@@ -98,12 +101,19 @@ def _pin(design, statement):
     design.pins[name] = entry
 
 
+TERM = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+
+
 def _net(design, statement):
     words = statement.split()
     name = unescape(words[1])
     body = statement.split("+")[0]
-    terms = [(unescape(inst), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", body)]
+    terms = [(unescape(inst), pin) for inst, pin in TERM.findall(body)]
     design.nets[name] = terms
+
+    # Record a statement that holds more than its name and connections
+    if words[0] != "-" or TERM.sub("", body).split()[2:]:
+        design.unparsed.append(("NETS", statement.strip()))
 
 
 def _blockage(design, statement):

@@ -121,11 +121,25 @@ ECO_HANDOFF_DIR := $(ECO_BUILD)/handoff
 eco-handoff: eco-layout
 	$(MAKE) --no-print-directory handoff handoff-view-check HANDOFF_SOURCE=$(ECO_FLOW_DIR) HANDOFF_DIR=$(ECO_HANDOFF_DIR)
 
+# The frozen check's except list names the cells that the change removes.
+# eco-frozen-except writes it into the ECO's configuration from the patch
+# report, and the ECO's checks refuse a list that differs from the build.
+ECO_CONFIG := signoff/lynden_tae_eco.toml
+.PHONY: eco-frozen-except eco-frozen-except-check
+
+eco-frozen-except: $(ECO_EDITS)
+	python3 eco/frozen_except.py $(ECO_PATCH_DIR)/patch.rpt $(ECO_CONFIG)
+
+eco-frozen-except-check: $(ECO_EDITS)
+	python3 eco/frozen_except.py $(ECO_PATCH_DIR)/patch.rpt $(ECO_CONFIG) --check
+
 # Own checks of the changed layout. The scan chains are those of the
-# signed-off layout, since the change adds no register.
+# signed-off layout in their order after the clock tree, since the change
+# adds no register. The change uses no spare cell, so every one stays.
 eco-checks: eco-layout
-	$(MAKE) --no-print-directory check-targets clock-report reset-sim scan-sim \
+	$(MAKE) --no-print-directory eco-frozen-except-check
+	$(MAKE) --no-print-directory check-targets clock-report reset-sim scan-sim spare-census hold-report \
 	    DEF=$(ECO_FLOW_DIR)/12_final.def SPEF=$(ECO_FLOW_DIR)/12_final.spef NETLIST=$(ECO_FLOW_DIR)/12_final.v \
-	    SCAN_NETLIST=$(ECO_FLOW_DIR)/12_final.v SCAN_REPORT=$(FLOW_DIR)/scan_chains.rpt \
+	    SCAN_NETLIST=$(ECO_FLOW_DIR)/12_final.v SCAN_REPORT=$(FLOW_DIR)/scan_chains_ordered.rpt \
 	    SCAN_OUT=$(ECO_BUILD)/scan_sim CHECK_DIR=$(ECO_FLOW_DIR)/checks
 	@echo "eco-checks: all passed"

@@ -265,7 +265,7 @@ repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_placing_
 # Hold is repaired to the routed margin of the flow's own shift ECO: a few
 # scan hops of the start sit just under the placement margin, and padding
 # them would move their neighbours
-repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves -skip_placing_again -skip_remap
+repair_hold $hold_margin_routed -skip_cell_moves -skip_placing_again -skip_remap
 lock_unchanged
 detailed_placement
 unlock_unchanged

@@ -17,7 +17,7 @@ report_lane_slacks "shift mode"
 
 # Pad only the nets of the change where hold misses the margin, and route
 # them again
-if {$before < $eco_hold_margin} {
+if {$before < $hold_margin_routed} {
     set handle [open $flow_dir/eco_nets.txt]
     set changed [dict create]
     foreach name [split [string trim [read $handle]] "\n"] {
@@ -36,7 +36,7 @@ if {$before < $eco_hold_margin} {
         }
     }
     global_route -start_incremental
-    repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves -skip_placing_again -skip_remap
+    repair_hold $hold_margin_routed -skip_cell_moves -skip_placing_again -skip_remap
     lock_unchanged
     detailed_placement
     unlock_unchanged

@@ -35,6 +35,11 @@ LIBS_FF := $(subst _SS_,_FF_,$(LIBS_SS))
 # Synthesis also keeps the scan flops out, which scan insertion brings in.
 DONT_USE_CELLS := DFFHQx4_ASAP7_75t_* *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*
 SYNTH_DONT_USE := $(DONT_USE_CELLS) SDF*_ASAP7_75t_*
+
+# The kit's hold cells fall under the weak-size pattern above. The layout
+# frees them for hold repair alone; synthesis keeps its list, so the frozen
+# netlist stays as it is.
+HOLD_CELLS := HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
 CLOCK_GATE_CELL := ICGx1_ASAP7_75t_R
 
 # Results
@@ -48,14 +53,15 @@ STAMP_DIR := $(FLOW_DIR)/stamps
 STAMP := python3 $(FLOW_MK_DIR)/stamp.py
 
 export REPO_ROOT DESIGN_TOP SDC_FUNC SDC_SHIFT PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS
-export LIBS_SS LIBS_FF MACRO_LIBS DONT_USE_CELLS SYNTH_DONT_USE CLOCK_GATE_CELL THREADS
+export LIBS_SS LIBS_FF MACRO_LIBS DONT_USE_CELLS SYNTH_DONT_USE HOLD_CELLS CLOCK_GATE_CELL THREADS
 export FLOW_DIR SYNTH_DIR SYNTH_NETLIST
 
 KIT_SETTINGS := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(LIBS_SS) $(LIBS_FF) $(MACRO_LIBS) $(DONT_USE_CELLS) $(THREADS)
 LAYOUT_INPUTS := $(FLOW_MK_DIR)/common.tcl $(FLOW_MK_DIR)/settings.tcl
+LAYOUT_SETTINGS := $(KIT_SETTINGS) $(HOLD_CELLS)
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place cts route final gds check-floorplan check-floorplan-selftest equivalence picture flow-clean FORCE
+.PHONY: synth floorplan place cts route final gds check-floorplan check-scan-order check-floorplan-selftest equivalence picture flow-clean FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOW_DIR)/5_pdn.odb
@@ -92,7 +98,7 @@ $(SYNTH_NETLIST): $(STAMP_DIR)/synth
 # Layout stages: name, script, inputs beside the common ones
 define layout_stage
 $(STAMP_DIR)/$(1): FORCE $(3)
-	@$(STAMP) $$@ $(FLOW_MK_DIR)/$(2) $(LAYOUT_INPUTS) $(3) --value "$(KIT_SETTINGS)"
+	@$(STAMP) $$@ $(FLOW_MK_DIR)/$(2) $(LAYOUT_INPUTS) $(3) --value "$(LAYOUT_SETTINGS)"
 
 $(FLOW_DIR)/$(1).odb: $(STAMP_DIR)/$(1)
 	$$(call run_step,$(1),$$(call run_layout,$(FLOW_MK_DIR)/$(2)))
@@ -105,9 +111,11 @@ $(eval $(call layout_stage,5_pdn,pdn.tcl,$(FLOW_DIR)/4_taps.odb))
 $(eval $(call layout_stage,6_scan_swap,scan_swap.tcl,$(FLOW_DIR)/5_pdn.odb $(SYNTH_NETLIST)))
 $(eval $(call layout_stage,7_global,place_global.tcl,$(FLOW_DIR)/6_scan_swap.odb))
 $(eval $(call layout_stage,8_scan,scan_stitch.tcl,$(FLOW_DIR)/7_global.odb))
-$(eval $(call layout_stage,9_place,place.tcl,$(FLOW_DIR)/8_scan.odb $(SDC_FUNC)))
+$(eval $(call layout_stage,8_spares,spares.tcl,$(FLOW_DIR)/8_scan.odb))
+$(eval $(call layout_stage,9_place,place.tcl,$(FLOW_DIR)/8_spares.odb $(SDC_FUNC)))
 $(eval $(call layout_stage,10_cts,cts.tcl,$(FLOW_DIR)/9_place.odb $(SDC_FUNC) $(LAYOUT_HOOK_FILES)))
-$(eval $(call layout_stage,10_shift_hold,shift_hold.tcl,$(FLOW_DIR)/10_cts.odb $(SDC_SHIFT)))
+$(eval $(call layout_stage,10_scan_order,scan_order.tcl,$(FLOW_DIR)/10_cts.odb $(FLOW_DIR)/8_scan.odb $(SDC_FUNC)))
+$(eval $(call layout_stage,10_shift_hold,shift_hold.tcl,$(FLOW_DIR)/10_scan_order.odb $(SDC_SHIFT)))
 $(eval $(call layout_stage,11_route,route.tcl,$(FLOW_DIR)/10_shift_hold.odb $(SDC_FUNC) $(LAYOUT_HOOK_FILES)))
 $(eval $(call layout_stage,11_shift_eco,shift_eco.tcl,$(FLOW_DIR)/11_route.odb $(SDC_SHIFT)))
 $(eval $(call layout_stage,12_final,final.tcl,$(FLOW_DIR)/11_shift_eco.odb $(SDC_FUNC)))
@@ -140,6 +148,11 @@ $(FLOW_DIR)/3_pins.odb: $(STAMP_DIR)/3_pins
 # Floorplan and scan targets on the placed design
 check-floorplan: place
 	python3 $(FLOW_MK_DIR)/check_floorplan.py $(FLOW_DIR)/9_place.def \
+	    --settings $(FLOW_MK_DIR)/settings.tcl --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+
+# The chains again once the tree has reordered them
+check-scan-order: $(FLOW_DIR)/10_scan_order.odb
+	python3 $(FLOW_MK_DIR)/check_floorplan.py $(FLOW_DIR)/10_scan_order.def \
 	    --settings $(FLOW_MK_DIR)/settings.tcl --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
 check-floorplan-selftest:

@@ -1,7 +1,7 @@
 # Timing-driven placement and legalization
 
 source $env(REPO_ROOT)/flow/common.tcl
-load_stage 8_scan
+load_stage 8_spares
 
 read_constraints $env(SDC_FUNC)
 set_wire_parasitics

@@ -7,15 +7,18 @@ set die_height 189.54
 set core_margin 1.08
 set utilization_target 0.54
 
-# The routed layouts on this outline measure 53.4% to 54.0% (taps aside),
-# and the ECO adds a few hundred cells, so one point either way holds
-# every layout that fits the outline and fails one that has outgrown it.
-set utilization_tolerance 0.01
+# Utilization bounds. Release 1.1 recovers most of the hold buffers, so the
+# routed figure falls below the 54% basis of the outline; the
+# specification's utilization section predicts it and derives the floor.
+# Above the ceiling the layout has outgrown the outline.
+set utilization_predicted 0.525
+set utilization_floor 0.516
+set utilization_ceiling 0.55
 
-# The clock tree, hold buffers and routed repair add 1.8 to 2.3 points after
-# placement in every run on this outline, so the placed design is held to
-# the target less that growth.
-set placement_growth 0.02
+# The clock tree, hold buffers and routed repair add about a point after
+# placement (specification, utilization section), so the placed design is
+# held to the routed bounds less that growth.
+set placement_growth 0.010
 
 # Macros
 set macro_halo 2.0
@@ -48,6 +51,32 @@ set scan_column_width 5.0
 set scan_lockup_cell DLLx1_ASAP7_75t_R
 set sync_module tae_sync
 
+# Spare cells: each cluster is one tie cell and these gates, all LVT
+set spare_tie_cell TIELOx1_ASAP7_75t_L
+set spare_gates {
+    inv INVx2_ASAP7_75t_L
+    buf BUFx2_ASAP7_75t_L
+    nand2 NAND2x1_ASAP7_75t_L
+    nor2 NOR2x1_ASAP7_75t_L
+    aoi22 AOI22x1_ASAP7_75t_L
+    oai22 OAI22x1_ASAP7_75t_L
+    xor2 XOR2x1_ASAP7_75t_L
+    ao22 AO22x1_ASAP7_75t_L
+}
+
+# Spare clusters where changes are likely, by group, unit and count, on a
+# grid around the unit's registers, and one a grid point over the rest
+set spare_groups {
+    lane_a u_lane_a 24
+    lane_b u_lane_b 24
+    scoreboard u_scoreboard 12
+    ingress u_ingress 10
+    response u_response 8
+}
+set spare_group_step_x 6.0
+set spare_group_step_y 2.16
+set spare_spread_pitch 36.0
+
 # Clock tree
 set clock_estimate_layer M5
 # Build the tree from the fast-output buffers only. At SS and the tree's
@@ -61,14 +90,21 @@ set clock_pin_buffer BUFx6f_ASAP7_75t_SL
 
 # Timing repair
 set setup_margin 10
-set hold_margin 10
 
-# On routed wires the flow's extraction reads hold at FF up to 2.7 ps
-# better than sign-off's own does (0.5 ps typical, over the 500 worst shift
-# mode endpoints of two routed layouts), so the shift ECO repairs hold to
-# 3 ps. A few long scan hops read up to 8 ps better, all of them with more
-# than 14 ps of slack at sign-off.
-set eco_hold_margin 3
+# Hold margins by stage of the repair, from the flow's hold at FF against
+# sign-off's on release 1.0's routed layout, endpoint by endpoint
+# (specification, section "Hold margins"). A stage on estimated wires aims
+# each end at the median shift of the worst class, macro inputs; the routed
+# stages are the last, so theirs covers the largest difference of any class
+# in either mode.
+set hold_margin_tree 8
+set hold_margin_global_route 6
+set hold_margin_routed 7
+
+# Chain order: a leaf clocked later than the one before costs this many um
+# of hop length for each ps, as a late capture needs hold delay
+set scan_order_skew_weight 2.0
+
 
 # Routing: room kept free on each layer at global route
 set routing_adjustments {M2 0.5 M3 0.4 M4 0.3 M5 0.25 M6 0.2 M7 0.2}

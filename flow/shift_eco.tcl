@@ -6,9 +6,8 @@ load_stage 11_route
 
 # Routing moves the shift mode's hold by a few picoseconds from what the
 # estimate gave at 10_shift_hold. Time the routed wires under the shift
-# constraints alone, pad what misses, and route the changed nets again.
-# The margin is small: most scan hops sit a few picoseconds above zero,
-# and padding them all cost 3,000 buffers and 29 ps of functional setup.
+# constraints alone, pad what misses the routed margin, and route the
+# changed nets again.
 set_wire_parasitics
 set_dont_use $env(DONT_USE_CELLS)
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -31,12 +30,12 @@ proc scan_enable_slew_violations {} {
 set slew_before [scan_enable_slew_violations]
 report "scan enable tree on routed wires: $slew_before pins over the slew limit"
 
-if {$before < $eco_hold_margin || $slew_before > 0} {
+if {$before < $hold_margin_routed || $slew_before > 0} {
     global_route -start_incremental
     unset_case_analysis [get_ports scan_en]
     repair_design
     set_case_analysis 1 [get_ports scan_en]
-    repair_timing -hold -hold_margin $eco_hold_margin
+    repair_hold $hold_margin_routed
     detailed_placement
     global_route -end_incremental
     detailed_route -output_drc $flow_dir/shift_eco_drc.rpt -verbose 1

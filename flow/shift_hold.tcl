@@ -2,7 +2,7 @@
 
 set kit_corners {slow fast}
 source $env(REPO_ROOT)/flow/common.tcl
-load_stage 10_cts
+load_stage 10_scan_order
 
 # In shift mode scan_clk drives the ring and core trees together, so the
 # paths between them and from the scan ports become hold paths, which the
@@ -14,7 +14,7 @@ set_dont_use $env(DONT_USE_CELLS)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 report [format "shift mode before repair: hold_worst_slack_ps %.1f" [sta::worst_slack -min]]
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin_tree
 detailed_placement
 
 set placement_report $flow_dir/check_shift_placement.rpt

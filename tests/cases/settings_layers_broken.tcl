@@ -5,8 +5,10 @@ set die_width 312.0
 set die_height 156.0
 set core_margin 1.08
 set utilization_target 0.54
-set utilization_tolerance 0.01
-set placement_growth 0.02
+set utilization_predicted 0.525
+set utilization_floor 0.516
+set utilization_ceiling 0.55
+set placement_growth 0.010
 
 # Macros
 set macro_halo 2.0
