@@ -37,6 +37,45 @@ proc repair_hold {margin args} {
     set_dont_use $::env(HOLD_CELLS)
 }
 
+# Give setup back where a hold cell stands on a late path. A hold cell that
+# later repairs left with hold to spare is moved to a faster threshold
+# voltage in place, with the same footprint and wires, while the hold slack
+# through it stays at the routed margin or above. Timing must be loaded.
+proc recover_setup_at_hold_cells {} {
+    global setup_margin hold_margin_routed
+    set faster {_R _L _L _SL}
+    set candidates {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![string match HB* $master] || [string match *_SL $master]} continue
+        set pin [get_pins "[$inst getName]/Y"]
+        set setup [get_property $pin slack_max]
+        if {$setup < $setup_margin} {
+            lappend candidates [list $setup $inst]
+        }
+    }
+    set swapped 0
+    foreach candidate [lsort -real -index 0 $candidates] {
+        set inst [lindex $candidate 1]
+        set pin [get_pins "[$inst getName]/Y"]
+        while 1 {
+            set master [[$inst getMaster] getName]
+            set suffix [string range $master [string last _ $master] end]
+            if {$suffix eq "_SL"} break
+            set next [[ord::get_db] findMaster "[string range $master 0 [string last _ $master]-1][dict get $faster $suffix]"]
+            set setup [get_property $pin slack_max]
+            if {$setup >= $setup_margin} break
+            $inst swapMaster $next
+            if {[get_property $pin slack_min] < $hold_margin_routed || [get_property $pin slack_max] <= $setup} {
+                $inst swapMaster [[ord::get_db] findMaster $master]
+                break
+            }
+            incr swapped
+        }
+    }
+    report "[llength $candidates] hold cells on paths under the setup margin, $swapped threshold voltage swaps"
+}
+
 # Print a line of the stage's report, which make shows
 proc report {message} {
     puts "flow: $message"

@@ -193,8 +193,9 @@ foreach net_name [dict keys $touched] {
 }
 report "edits: [llength $eco_new_cells] cells added, [llength $eco_removed_cells] removed, [llength $eco_moved_pins] register pins moved, $destroyed nets emptied"
 
-# Start each new cell at the mean place of the cells it connects to, and
-# let the legalizer find free sites for them with every other cell locked
+# Start each new cell at the mean place of the cells that drive its inputs
+# and take its output, and let the legalizer find free sites for them with
+# every other cell locked
 set new_names [lmap cell $eco_new_cells {lindex $cell 0}]
 set placed [dict create]
 for {set pass 0} {$pass < 20 && [dict size $placed] < [llength $new_names]} {incr pass} {
@@ -220,15 +221,24 @@ for {set pass 0} {$pass < 20 && [dict size $placed] < [llength $new_names]} {inc
             dict set placed $name 1
             continue
         }
+        # Count the driver of each input net and the loads of the output,
+        # ports at their pins: the other loads of a wide input net, such as
+        # an opcode bit, would pull the cell away from its own path
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            set output [$iterm isOutputSignal]
             foreach other [$net getITerms] {
                 set neighbour [$other getInst]
-                if {$neighbour eq $inst} continue
+                if {$neighbour eq $inst || [$other isOutputSignal] == $output} continue
                 if {[string match "eco_*" [$neighbour getName]] && ![dict exists $placed [$neighbour getName]]} continue
                 lappend xs [lindex [$neighbour getLocation] 0]
                 lappend ys [lindex [$neighbour getLocation] 1]
+            }
+            foreach bterm [$net getBTerms] {
+                set box [[lindex [$bterm getBPins] 0] getBBox]
+                lappend xs [$box xMin]
+                lappend ys [$box yMin]
             }
         }
         if {![llength $xs]} continue
@@ -314,20 +324,27 @@ foreach net [$block getNets] {
 read_routed_parasitics eco_after
 report_lane_slacks "routed"
 
-# Move the cells of the lanes' late paths into new_value to SLVT in place,
-# pass by pass, until every such path has the setup margin at SS. The SLVT
-# view has the same footprint and pins, so no cell moves and no wire changes.
+# Move the cells of the late paths into the lanes' new_value, and of any
+# other late path through the change's cells, to SLVT in place, pass by
+# pass, until every such path has the setup margin at SS. The SLVT view has
+# the same footprint and pins, so no cell moves and no wire changes.
 set swapped [dict create]
+set new_cells [get_cells [lmap cell $eco_new_cells {lindex $cell 0}]]
 for {set pass 0} {$pass < 10} {incr pass} {
     set count 0
+    set path_sets [list [find_timing_paths -through $new_cells -path_delay max -corner slow \
+        -sort_by_slack -group_path_count 1000 -endpoint_path_count 3 -slack_max $setup_margin]]
     foreach lane $lanes {
-        set paths [find_timing_paths -to [get_pins "$lane.new_value*/D"] -path_delay max -corner slow \
+        lappend path_sets [find_timing_paths -to [get_pins "$lane.new_value*/D"] -path_delay max -corner slow \
             -sort_by_slack -group_path_count 1000 -endpoint_path_count 3 -slack_max $setup_margin]
+    }
+    foreach paths $path_sets {
         foreach path $paths {
             foreach point [get_property $path points] {
                 set pin [get_full_name [get_property $point pin]]
                 set inst [$block findInst [string range $pin 0 [string last / $pin]-1]]
-                if {$inst eq "NULL" || [is_register $inst]} continue
+                # Hold cells keep their delay, which their hold needs
+                if {$inst eq "NULL" || [is_register $inst] || [string match HB* [[$inst getMaster] getName]]} continue
                 if {![regexp {^(\w+_ASAP7_75t_)(R|L)$} [[$inst getMaster] getName] -> base]} continue
                 set master [[ord::get_db] findMaster ${base}SL]
                 if {$master eq "NULL" || [$master getWidth] != [[$inst getMaster] getWidth]} continue

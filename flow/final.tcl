@@ -16,6 +16,7 @@ if {[catch {check_placement -verbose -report_file_name $placement_report} messag
 
 # Extract the routed wires and time them
 time_routed_mode $env(SDC_FUNC) 12_final
+recover_setup_at_hold_cells
 
 # Report the timing at both corners
 set timing_report $flow_dir/final_timing.rpt

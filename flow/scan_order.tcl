@@ -30,20 +30,15 @@ proc net_driver {net} {
     return NULL
 }
 
-# Walk a chain back from its scan_out port. Buffers and inverter pairs
-# that repair put on a scan hop are stepped over. Each element is a scan
-# flop or a lockup latch, with the buffers that stood in front of it.
+# Walk a chain back from its scan_out port to its scan_in port, through
+# the port buffers, and through buffers and inverter pairs that repair put
+# on the hops. Return the cells in that order.
 proc trace_chain {index} {
     global block
     set net [[$block findBTerm "scan_out\[$index\]"] getNet]
-    set elements {}
-    set passed {}
+    set walk {}
     set inversions 0
-    set tail_load [lindex [$net getBTerms] 0]
-    while 1 {
-        if {[llength [$net getBTerms]] && [[lindex [$net getBTerms] 0] getName] eq "scan_in\[$index\]"} {
-            break
-        }
+    while {![llength [$net getBTerms]] || [[lindex [$net getBTerms] 0] getName] ne "scan_in\[$index\]"} {
         set driver [net_driver $net]
         if {$driver eq "NULL"} {
             stage_error "chain $index: net [$net getName] has no driver"
@@ -54,20 +49,10 @@ proc trace_chain {index} {
             if {$inversions % 2} {
                 stage_error "chain $index: an odd number of inverters in front of [$inst getName]"
             }
-            if {![llength $elements]} {
-                set tail_driver $inst
-            }
-            lappend elements [list $inst $passed]
-            set passed {}
             set net [[$inst findITerm [expr {[is_lockup $inst] ? "D" : "SI"}]] getNet]
         } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
             if {[regexp {^(INV|CKINV)} $master]} {
                 incr inversions
-            }
-            if {![llength $elements]} {
-                set tail_load [$inst findITerm A]
-            } else {
-                lappend passed $inst
             }
             set net [[$inst findITerm A] getNet]
         } else {
@@ -76,9 +61,45 @@ proc trace_chain {index} {
         if {$net eq "NULL"} {
             stage_error "chain $index: the chain is open before [$inst getName]"
         }
+        lappend walk $inst
     }
-    # The first buffers found belong to the port's load, not to an element
-    return [dict create head_net $net tail_load $tail_load elements [lreverse $elements]]
+    if {$inversions % 2} {
+        stage_error "chain $index: an odd number of inverters between scan_in and the first element"
+    }
+
+    # The cell next to each port stays where it is: the scan_out side's
+    # input and the scan_in side's output are the chain's ends. Every other
+    # buffer may serve only the old order and is a candidate for removal.
+    set positions {}
+    for {set i 0} {$i < [llength $walk]} {incr i} {
+        set inst [lindex $walk $i]
+        if {[is_scan_flop $inst] || [is_lockup $inst]} {
+            lappend positions $i
+        }
+    }
+    if {![llength $positions]} {
+        stage_error "chain $index holds no scan flop"
+    }
+    set first [lindex $positions 0]
+    set last [lindex $positions end]
+    if {$first > 0} {
+        set tail_load [[lindex $walk 0] findITerm A]
+        set stale [lrange $walk 1 [expr {$first - 1}]]
+    } else {
+        set tail_load [lindex [[[$block findBTerm "scan_out\[$index\]"] getNet] getBTerms] 0]
+        set stale {}
+    }
+    if {$last < [llength $walk] - 1} {
+        set head_net [[[lindex $walk end] findITerm Y] getNet]
+        lappend stale {*}[lrange $walk [expr {$last + 1}] end-1]
+    } else {
+        set head_net $net
+    }
+    foreach i [lrange $positions 0 end-1] j [lrange $positions 1 end] {
+        lappend stale {*}[lrange $walk [expr {$i + 1}] [expr {$j - 1}]]
+    }
+    set elements [lreverse [lmap i $positions {lindex $walk $i}]]
+    return [dict create head_net $head_net tail_load $tail_load elements $elements stale $stale]
 }
 
 # Clock arrival at a register's clock pin, at its active edge
@@ -206,11 +227,8 @@ set chain_report [open $flow_dir/scan_chains_ordered.rpt w]
 set totals [dict create before_um 0.0 after_um 0.0 before_changes 0 after_changes 0 removed 0]
 for {set index 0} {$index < $scan_chains} {incr index} {
     set chain [trace_chain $index]
-    set old_sequence [lmap element [dict get $chain elements] {lindex $element 0}]
-    set stale_buffers {}
-    foreach element [dict get $chain elements] {
-        lappend stale_buffers {*}[lindex $element 1]
-    }
+    set old_sequence [dict get $chain elements]
+    set stale_buffers [dict get $chain stale]
 
     # Split into runs at each lockup latch and change of edge
     set runs {}

@@ -85,7 +85,10 @@ set clock_estimate_layer M5
 set clock_buffers {BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_cluster_size 32
-set clock_max_skew 40
+# The tree builder keeps skew up to this bound on purpose. With 40 ps the
+# routed tree of the spare-cell base reached 312 ps of insertion delay at
+# SS, over the 300 ps of the plan; with 30 ps it reached 298 ps.
+set clock_max_skew 30
 set clock_pin_buffer BUFx6f_ASAP7_75t_SL
 
 # Timing repair
