@@ -1,7 +1,7 @@
 Lynden-TAE design review
 ========================
 
-The plan was reviewed before design work against the requirements alone, by working concrete cases through it. Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it. Rows D1 to D12 come from the first review of the plan, rows D13 to D17 from a second reading of it. Every case held for the plan as written, and each fix is in the specification. Test names are bench runs (``+test=NAME``) unless they name a model or a flow step.
+The plan was reviewed before design work against the requirements alone, by working concrete cases through it. Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it. Rows D1 to D12 come from the first review of the plan, rows D13 to D17 from a second reading of it, rows E1 to E5 from the review of the late change and rows F1 to F5 from that of release 1.1. Every case held for the plan as written, and each fix is in the specification. Test names are bench runs (``+test=NAME``) unless they name a model or a flow step.
 
 .. list-table::
    :header-rows: 1
@@ -137,3 +137,43 @@ The saturating signed fetch-add (opcode 10) was reviewed in the same way before 
      - low
      - The estimate is about 80 to 90 cells a lane (150 to 160 with split selects), still within the room of about 200.
      - The ECO record's count of cells added per lane (not yet run)
+
+Release 1.1: scan order, hold recovery and spare cells
+------------------------------------------------------
+
+The plan for release 1.1 was reviewed against the block's own budgets and checks, on the figures of a fresh build of release 1.0. Each row below is a fault of that plan, now folded into the specification's sections "Scan chain order", "Hold margins", "Spare cells" and "Utilization after release 1.0", with the run that covers it (runs, record "Release 1.1").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - row
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - F1
+     - The release run compares its figures with ``runs/signoff.csv`` within 2%. Cell area 20,810 um2 allows 416 um2 of movement and the hold buffers alone are about 1,436 um2, so the record check fails at both levels, and a record run and a release run together do not fit within a working day.
+     - high
+     - Both layouts are built first, the record is renewed with ``--only`` on the checks whose figures move, at both levels, and committed in a commit that changes no layout input. The release run then starts on its own from a fresh clone.
+     - The record runs, then ``make signoff`` with the release bars
+   * - F2
+     - Long scan hops read up to 8 ps better in the flow than at sign-off, so a hop repaired to a 3 ps margin reads about -5 ps at sign-off, in both modes, since a scan input's hold is timed whatever the enable. Ordering by clock leaf adds a long hop at each leaf change. The global-route stage's difference to sign-off was never measured, and the kit's hold cells are barred by the ``*xp*`` dont-use pattern that synthesis shares.
+     - high
+     - Each repair stage's margin comes from the measured difference to sign-off on its own wire model, over every endpoint with scan hops classed by length, from the worst class. The layout frees the hold cells for its hold repairs alone; synthesis keeps its list.
+     - Sign-off hold at FF in both modes; ``make hold-compare`` and its record
+   * - F3
+     - Removing 80% of the hold-buffer area takes utilization from 54.1% to about 52.5%, below the own check's 53% floor, so ``make checks`` stops ``make signoff``. A band fitted to the result afterwards would relax the target.
+     - high
+     - The 54% target set the outline at the freeze and the die-area goal holds it. The specification predicts the routed figure before the build (1.0's area, less the planned recovery, plus the spares), and the check's bounds come from that prediction with their reason: a ceiling of 55% and a floor under the prediction.
+     - ``make check-targets`` on both layouts and ``make check-floorplan`` in CI, each seen to fail outside its bounds by its self-test
+   * - F4
+     - Stitching after the clock tree leaves the placed database without chains, so CI's floorplan check fails on every landing, and reordering later changes each chain's last flop, so the scan simulation fails against the placement's chain report.
+     - high
+     - The stitch stays after global placement. After the tree, each chain is reordered within its own flops and pins, lengths and lockup latches unchanged, and a second chain report serves the routed and ECO netlists. The self-test stays on the placed netlist.
+     - CI's floorplan check on the placed and reordered databases; ``make scan-sim`` on the routed and ECO netlists with the second report
+   * - F5
+     - A spare flop with its clock tied stops the placement stage's unclocked-register check, a scan-type spare present at stitching is put on a chain, one inserted later fails both chain checks, and a plain spare flop used by an ECO leaves a register outside full scan.
+     - medium
+     - The mix has no flop, for those reasons and because the one change so far added no register. The spares go in after the stitch, tied, fixed and dont_touch.
+     - ``make spare-census`` on both layouts, seen to fail on a base without spares; CI and the own checks on the spare-cell base

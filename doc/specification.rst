@@ -429,6 +429,143 @@ Port budgets count from the mean clock arrival at the registers, so insertion de
 
 Placed timing at SS, with scan flops, clock gates, OCV and uncertainty in, must come within 5% of the period (59 ps) before the first routing, and long paths are fixed in the RTL. Hold is checked at FF with 10 ps uncertainty. LVT cells are free, and SLVT cells are held to 25% of all cells.
 
+Scan chain order
+----------------
+
+The chains are stitched after the first global placement, where CI's floorplan check sees them: the flops are shared out west to east in strips of equal count, and each chain snakes up and down its strip. That order follows position alone, so neighbours on a chain often hang on different clock leaves, and at FF a scan hop whose capture leaf is clocked later than its launch leaf needs hold delay. Release 1.0 carried about 10,600 hold buffers that drove a scan input directly.
+
+After the clock tree, stage ``10_scan_order`` reorders each chain within its own flops and pins, before any hold repair. A chain keeps its scan_in and scan_out pins, its length (1,702 or 1,703 flops) and its runs of one clock domain and edge, so the lockup latches stay where the chain passes from the ring tree to the core tree. Within a run the chain visits the clock leaves one at a time, and within a leaf the flops by nearness. From the point where the chain stands, the next leaf is the nearest one, where a leaf clocked later than the last costs 2 um of hop length for each picosecond of lateness. Buffers that repair had put on the old hops, and that drive nothing afterwards, are removed.
+
+The stage writes a second chain report, ``scan_chains_ordered.rpt``, in the format of the first. The scan shift simulation of the routed and ECO netlists reads it. Its self-test stays on the placed netlist with the placement's report, and CI runs the floorplan check's chain trace on the reordered database too.
+
+Hold margins
+------------
+
+Each repair aims at a margin above the 10 ps uncertainty, on the wire model of its stage: estimated wires after the tree (``10_scan_order`` and ``10_shift_hold``), global routes (``11_route``), and extracted routed wires (the routed repair and ``11_shift_eco``, and the ECO's stages). The margins come from the flow's own hold at FF against sign-off's on one routed layout, endpoint by endpoint. ``make hold-compare`` times the routed database on each wire model with one corner loaded, as sign-off does, and compares every endpoint with sign-off's figure for it. Endpoints are classed as data pins, macro inputs and output ports, and scan inputs by the length of the hop from the launching flop or pin (under 5 um, 5 to 20, 20 to 50, over 50). The margins below were derived on release 1.0's routed layout against a sign-off slack run of it, in both modes. A difference is the amount by which the flow reads hold better than sign-off, over the endpoints whose sign-off slack is under 30 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - wire model
+     - worst class
+     - its median
+     - its 99th percentile
+     - largest, any class, either mode
+     - margin
+   * - estimated, after the tree
+     - macro inputs (487 ends)
+     - 7.8 ps
+     - 30.7 ps
+     - 43.2 ps
+     - 8 ps
+   * - global routes
+     - macro inputs (487 ends)
+     - 5.9 ps
+     - 21.6 ps
+     - 30.2 ps
+     - 6 ps
+   * - extracted, routed
+     - data pins (2,448 and 1,999 ends)
+     - 1.2 ps
+     - 5.7 ps
+     - 6.9 ps
+     - 7 ps
+
+The worst class is the one with the largest 99th percentile among the classes with at least 50 such endpoints. Both modes give the same worst class at each stage, and the table gives the larger figure of the two. A stage on estimated wires is followed by others, so its margin aims each endpoint at where it is likely to land: the median of the worst class. A margin of 26 ps at the tree stage, near that class's 99th percentile, put 17,683 hold buffers into that stage alone in a trial. The routed repairs are the last, so their margin covers the largest difference of any class in either mode. The six scan hops from the scan_in pins in shift mode read up to 43 ps better on estimated wires, too few to set a margin; the routed repair covers them. Long scan hops, which read up to 8 ps better on routed wires in release 1.0 and were repaired to 3 ps there, are covered by the routed margin of 7 ps, which the ECO's repairs use too.
+
+Where a delay is needed, the repair uses the kit's hold cells (HB1xp67 to HB4xp67). They fall under the weak-size pattern of the dont-use list, which synthesis shares, so the layout frees them for its hold repairs alone and the synthesized netlist does not change. Scan inputs keep their hold check in both modes.
+
+Spare cells
+-----------
+
+The base layout carries spare gates, so that a later change can be made in the metal layers alone. Each cluster is one tie cell and eight gates, all LVT, the smallest sizes outside the dont-use list:
+
+.. list-table::
+   :header-rows: 1
+
+   * - role
+     - cell
+     - use
+   * - ``inv``, ``buf``
+     - INVx2, BUFx2
+     - polarity and drive
+   * - ``nand2``, ``nor2``
+     - NAND2x1, NOR2x1
+     - any small function
+   * - ``aoi22``, ``oai22``, ``ao22``
+     - AOI22x1, OAI22x1, AO22x1
+     - and-or terms and two-way selects, as the lanes' result selects use
+   * - ``xor2``
+     - XOR2x1
+     - compares and adder bits, as the overflow flag of the 1.0 change uses
+   * - ``tie``
+     - TIELOx1
+     - holds every input of the cluster's gates low
+
+LVT is free under the threshold-voltage limit, and most changes are expected in the lanes' loop, where SLVT cells would count against the 25% share. The mix has no flop. A spare flop used by a change would lie outside full scan unless the chains were stitched again, and it would need a branch of the clock tree; the 1.0 change added no register.
+
+The budget follows the block's change history. The one change so far, the saturating fetch-add of release 1.0, added 306 cells in the lanes and the ingress decode. The base is meant to take two more changes of that size in metal alone, so the groups where changes are likely hold at least 2 x 306 = 612 gates. Each lane holds 192 gates, more than the 150 or so cells that the 1.0 change put into each lane, and the scoreboard, the ingress decode and the response unit hold 96, 80 and 64. An even spread of one cluster on each point of a 36 um grid outside the macros and their halos adds 256 gates for fixes elsewhere, which the history does not place. The budget is not derived from the utilization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - clusters
+     - gates
+     - placed around
+   * - ``lane_a``, ``lane_b``
+     - 24 each
+     - 192 each
+     - the centroid of each lane's registers, beside the data macros
+   * - ``scoreboard``
+     - 12
+     - 96
+     - the scoreboard's registers in the spine centre
+   * - ``ingress``
+     - 10
+     - 80
+     - the ingress registers at the west end
+   * - ``response``
+     - 8
+     - 64
+     - the response unit's registers in the north-east corner
+   * - ``spread``
+     - 32
+     - 256
+     - a 36 um grid over the standard-cell area
+   * - all
+     - 110
+     - 880
+     - 104.2 um2 with the 110 tie cells, 0.15 points of the core
+
+Stage ``8_spares`` inserts them after the stitch on the first global placement, so no spare is on a chain. A group's clusters take the free points of a grid (6 um by 2.16 um) nearest the centroid of the unit's registers. The stage legalizes them, fixes them in place and marks them and their tie nets dont_touch, so no repair, legalization or ECO moves or removes one, and the timing-driven placement places the other cells around them. A gate's output has no net. The names follow ``spare_GROUP_NN_ROLE`` (for example ``spare_lane_a_07_xor2``), the tie cell is ``spare_GROUP_NN_tie`` and its net ``spare_GROUP_NN_low``, so an ECO script finds the cells by group and role. ``make spare-census`` lists the spares of a placed or routed layout by type and group and fails on a layout without them, on an incomplete cluster, on an input off its tie net, on an output that drives anything and on a spare that is not fixed.
+
+Utilization after release 1.0
+-----------------------------
+
+The 54% target set the outline at the RTL freeze, and the die-area goal holds it (see `Floorplan`_), so a later layout reports its utilization against the same core. Release 1.1 recovers most of the hold buffers and adds the spare cells, so its routed figure falls below 54%. The figure was predicted before the build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - area
+     - utilization
+   * - release 1.0, routed (cells and macros, taps aside)
+     - 38,225 um2
+     - 54.1%
+   * - less the planned recovery, about 16,000 of the 17,916 hold buffers (1,436 um2 in all)
+     - -1,284 um2
+     - -1.8 points
+   * - plus the spare cells
+     - +104 um2
+     - +0.15 points
+   * - prediction, routed
+     - 37,047 um2
+     - 52.5%
+
+The own check holds the routed layout between a floor and a ceiling. Above 55% the layout has outgrown the outline. The floor is 51.6%: had every hold buffer gone, the figure would be 52.2%, and the routed layouts on this outline have spread over 0.6 points between runs. Below it the layout has lost cells. The placed design, which has the spares but no tree, hold buffers or routed repair yet, is held to the same bounds less 1.0 point, the growth that the prediction leaves between release 1.0's placed figure with the spares (51.5%) and the routed one.
+
 Model checking
 --------------
 
