@@ -21,10 +21,10 @@ start = "$start/12_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # except: written by eco/frozen_except.py from the ECO's removed cells; do not edit by hand
 except = ["_135113_", "_135103_", "_135112_", "_112515_", "_112296_", "_135111_", "_135110_", "_135109_",
-          "_134909_", "_134908_", "_135108_", "_135107_", "rebuffer2560", "load_slew13799",
-          "rebuffer1418", "rebuffer1419", "_135106_", "_135105_", "_134907_", "load_slew13731",
-          "rebuffer2557", "_124059_", "_122022_", "_118639_", "rebuffer1622", "load_slew13716",
-          "_109268_", "_109267_"]
+          "_134909_", "_134908_", "_135108_", "_135107_", "load_slew13818", "rebuffer1488",
+          "rebuffer1489", "_135106_", "_135105_", "_134907_", "rebuffer2626", "rebuffer9560",
+          "load_slew13830", "rebuffer2625", "_124059_", "_122022_", "_118639_", "rebuffer1686",
+          "load_slew13817", "_109268_", "_109267_"]
 reason = "the ingress decode of opcode 10 is rebuilt from the patched netlist, and these gates of the frozen decode and their buffers were left without loads and swept"
 
 # Bounds of the change, derived in the specification's ECO plan
