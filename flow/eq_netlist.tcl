@@ -1,7 +1,10 @@
 # Netlist for the equivalence check
 
+# The last database that CI builds: the chains reordered on the tree and
+# hold repaired, so the proof covers the reorder's rewiring too
+
 source $env(REPO_ROOT)/flow/common.tcl
-load_stage 9_place
+load_stage 10_scan_order
 
 # Take the scan outputs off, since the RTL drives them with constants, and
 # leave the cells without logic out

@@ -159,9 +159,9 @@ check-floorplan-selftest:
 	python3 $(FLOW_MK_DIR)/check_floorplan.py --self-test \
 	    --settings $(FLOW_MK_DIR)/settings.tcl --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
-# Equivalence of the placed netlist, scan outputs off, with the RTL
-$(STAMP_DIR)/equivalence_netlist: FORCE $(FLOW_DIR)/9_place.odb
-	@$(STAMP) $@ $(FLOW_MK_DIR)/eq_netlist.tcl $(LAYOUT_INPUTS) $(FLOW_DIR)/9_place.odb
+# Equivalence of the reordered netlist, scan outputs off, with the RTL
+$(STAMP_DIR)/equivalence_netlist: FORCE $(FLOW_DIR)/10_scan_order.odb
+	@$(STAMP) $@ $(FLOW_MK_DIR)/eq_netlist.tcl $(LAYOUT_INPUTS) $(FLOW_DIR)/10_scan_order.odb
 
 $(EQUIVALENCE_DIR)/input/$(DESIGN_TOP).v: $(STAMP_DIR)/equivalence_netlist
 	$(call run_step,equivalence_netlist,$(call run_layout,$(FLOW_MK_DIR)/eq_netlist.tcl))
