@@ -28,16 +28,16 @@ lynden_tae-eco,bench_completions_per_cycle,1.335
 lynden_tae-eco,bench_hit_latency_cycles,8
 lynden_tae-eco,bench_power_from_ns,5897.05
 lynden_tae-eco,bench_power_to_ns,6367.45
-lynden_tae-eco,cell_area_um2,20845.8
+lynden_tae-eco,cell_area_um2,19972.7
 lynden_tae-eco,core_area_um2,70627.3
 lynden_tae-eco,die_area_um2,71850.8
 lynden_tae-eco,excepted_endpoints,946
 lynden_tae-eco,exceptions,22
-lynden_tae-eco,hold_slack_ns,0.009009
+lynden_tae-eco,hold_slack_ns,0.009058
 lynden_tae-eco,max_delays_ns,11.176
 lynden_tae-eco,period_ns,1.176
-lynden_tae-eco,power_mw,119.645
-lynden_tae-eco,setup_slack_ns,0.033332
+lynden_tae-eco,power_mw,119.939
+lynden_tae-eco,setup_slack_ns,0.022082
 lynden_tae-eco,synth_cells,101671
 lynden_tae-eco,timed_endpoints,114980
-lynden_tae-eco,wire_length_um,1.20842e+06
+lynden_tae-eco,wire_length_um,1.25595e+06
