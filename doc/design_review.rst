@@ -171,7 +171,7 @@ The plan for release 1.1 was reviewed against the block's own budgets and checks
      - Stitching after the clock tree leaves the placed database without chains, so CI's floorplan check fails on every landing, and reordering later changes each chain's last flop, so the scan simulation fails against the placement's chain report.
      - high
      - The stitch stays after global placement. After the tree, each chain is reordered within its own flops and pins, lengths and lockup latches unchanged, and a second chain report serves the routed and ECO netlists. The self-test stays on the placed netlist.
-     - CI's floorplan check on the placed and reordered databases; ``make scan-sim`` on the routed and ECO netlists with the second report
+     - CI's floorplan check on the placed and reordered databases and the proof of the reordered netlist against the RTL; ``make scan-sim`` on the routed and ECO netlists with the second report
    * - F5
      - A spare flop with its clock tied stops the placement stage's unclocked-register check, a scan-type spare present at stitching is put on a chain, one inserted later fails both chain checks, and a plain spare flop used by an ECO leaves a register outside full scan.
      - medium

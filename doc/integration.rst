@@ -3,7 +3,7 @@ Lynden-TAE integration
 
 Lynden-TAE is one flat, routed ASAP7 block of 379.08 x 189.54 um that contains 18 SRAM macros. The adapter top places two copies of it. This guide gives what you need to place, power, clock and time a copy from its hand-off views alone, without the block's flow or the sign-off installation. The ports and their protocols are described in the Lynden-TAE interface, and the implementation in the Lynden-TAE specification.
 
-Every figure below was measured on the routed layout of commit 743e080, the closure run's database (runs, record "Closure of the frozen design"), the stage ``12_final`` with 131,694 cells at 54.1% utilization by the flow's final summary, unless it names another run. Each section names the report its figures come from. Times are in ps and loads in fF, as in the block's constraints.
+Every figure below was measured on the routed layout of commit 743e080, the closure run's database (runs, record "Closure of the frozen design"), the stage ``12_final`` with 131,694 cells at 54.1% utilization by the flow's final summary, unless it names another run. Release 1.1 rebuilt the layout with the same pins, pin order, constraints and macro placement, and its committed pin table and top constraints come out unchanged. Its own figures (121,603 cells, 52.9% utilization, the clock tree's insertion delay and the slacks) are in the README and in runs, record "Release 1.1"; the figures below were not measured again on it. Each section names the report its figures come from. Times are in ps and loads in fF, as in the block's constraints.
 
 Views
 -----

@@ -418,7 +418,7 @@ The IR limit is 3% per rail at 0.7 V (21 mV), with the macro powers below added 
 
 ``core_clk`` enters at the south edge just west of the data row (x about 125 um). A trunk runs north into the spine and branches west and east, and the tree builder balances below it. SRAM clock pins are hung on the register tree. Port registers on all four edges must lie within 59 ps (5% of the period) of the mean clock arrival. The insertion delay is planned at 300 ps or less at SS.
 
-As built, the core clock pin sits at x = 192.1 um on the south edge, beside the other clock, reset and scan pins, and drives one small SLVT buffer. The core clock mux, one SLVT AO22 cell, is placed at the centroid of the core tree's sinks in the spine (about 198, 74 um), so the trunk runs north from the pin to the mux and the tree grows outward from there. The ring clock's mux stays just inside the south edge between its pins. The tree uses only the fast-output SLVT buffers (BUFx6f, BUFx12f and BUFx16f), and every clock gate is made SLVT after the tree is built, because an RVT gate took 46 ps on the latest path. The tree reaches 27,010 registers and the 18 macro clock pins, each macro pin on a leaf buffer of the register tree. On the closure layout the insertion delay at SS is 257.6 to 296.8 ps, skew 39.2 ps, and the port registers lie within -13.3 and +12.0 ps of their mean arrival (runs, record "Closure of the frozen design"). In shift mode scan_clk drives the ring and core trees through both muxes, so the paths between the trees become hold paths there, and the flow repairs them in a stage of its own.
+As built, the core clock pin sits at x = 192.1 um on the south edge, beside the other clock, reset and scan pins, and drives one small SLVT buffer. The core clock mux, one SLVT AO22 cell, is placed at the centroid of the core tree's sinks in the spine (about 198, 74 um), so the trunk runs north from the pin to the mux and the tree grows outward from there. The ring clock's mux stays just inside the south edge between its pins. The tree uses only the fast-output SLVT buffers (BUFx6f, BUFx12f and BUFx16f), and every clock gate is made SLVT after the tree is built, because an RVT gate took 46 ps on the latest path. The tree reaches 27,010 registers and the 18 macro clock pins, each macro pin on a leaf buffer of the register tree. On the closure layout the insertion delay at SS is 257.6 to 296.8 ps, skew 39.2 ps, and the port registers lie within -13.3 and +12.0 ps of their mean arrival (runs, record "Closure of the frozen design"). The release 1.1 layout bounds the tree builder's skew to 30 ps, since with the spare cells in place a bound of 40 ps took the routed insertion delay to 312 ps. There the insertion delay at SS is 251.4 to 297.5 ps, skew 46.1 ps, and the port registers lie within -15.5 and +15.3 ps of their mean arrival (runs, record "Release 1.1"). In shift mode scan_clk drives the ring and core trees through both muxes, so the paths between the trees become hold paths there, and the flow repairs them in a stage of its own.
 
 Timing budget
 -------------
@@ -436,7 +436,7 @@ The chains are stitched after the first global placement, where CI's floorplan c
 
 After the clock tree, stage ``10_scan_order`` reorders each chain within its own flops and pins, before any hold repair. A chain keeps its scan_in and scan_out pins, its length (1,702 or 1,703 flops) and its runs of one clock domain and edge, so the lockup latches stay where the chain passes from the ring tree to the core tree. Within a run the chain visits the clock leaves one at a time, and within a leaf the flops by nearness. From the point where the chain stands, the next leaf is the nearest one, where a leaf clocked later than the last costs 2 um of hop length for each picosecond of lateness. Buffers that repair had put on the old hops, and that drive nothing afterwards, are removed.
 
-The stage writes a second chain report, ``scan_chains_ordered.rpt``, in the format of the first. The scan shift simulation of the routed and ECO netlists reads it. Its self-test stays on the placed netlist with the placement's report, and CI runs the floorplan check's chain trace on the reordered database too.
+The stage writes a second chain report, ``scan_chains_ordered.rpt``, in the format of the first. The scan shift simulation of the routed and ECO netlists reads it. Its self-test stays on the placed netlist with the placement's report. CI runs the floorplan check's chain trace on the reordered database too, and proves that database's netlist equal to the RTL, since the reorder rewires every scan input and removes buffers.
 
 Hold margins
 ------------

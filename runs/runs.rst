@@ -206,5 +206,68 @@ Each row is one run of the flow that decided something. The records beside this 
      - not recorded
      - 0
      - 20,846
+   * - release 1.1, first chain order, hold cells freed, margins 10 ps, no spares (working tree after commit ee2e892)
+     - Release 1.1
+     - GDS
+     - +1.4
+     - 0
+     - +10.3 (shift mode after its ECO +10.3)
+     - not recorded
+     - 0
+     - 19,764
+   * - release 1.1, margins 8, 6 and 7 ps, spare cells (working tree after commit dda51ab)
+     - Release 1.1
+     - GDS; the ECO stopped, and its simulation found lane B's logic broken by the reorder
+     - +9.8
+     - 0
+     - +9.6
+     - not recorded
+     - 0
+     - 19,852
+   * - release 1.1, reorder keeps the port-side cells
+     - Release 1.1
+     - GDS
+     - -10.6
+     - -10.6
+     - +9.7
+     - not recorded
+     - 0
+     - 19,914
+   * - release 1.1, setup recovered at hold cells
+     - Release 1.1
+     - GDS; own clock report failed, insertion delay 312.3 ps
+     - +13.2
+     - 0
+     - +9.7
+     - not recorded
+     - 0
+     - 19,914
+   * - release 1.1, tree skew bound 30 ps (commit 562d94b)
+     - Release 1.1
+     - GDS, own checks, record run (placement, routing, power, slack, structure)
+     - +11.9 (sign-off at SS: +26.5)
+     - 0
+     - +9.2 (sign-off at FF: +9.1, shift mode +9.1)
+     - 151 tracks over the adjusted capacity, none over the layers'
+     - 0
+     - 19,936
+   * - release 1.1 ECO on that base (commit 562d94b)
+     - Release 1.1
+     - ECO database with GDS, own checks, record run (placement, routing, power, slack, frozen, goals)
+     - +11.7 (sign-off at SS: +22.1)
+     - 0
+     - +9.2 (sign-off at FF: +9.1, shift mode +9.1)
+     - not recorded
+     - 0
+     - 19,973
+   * - release run of the block (commit 7a92af2, fresh clone)
+     - Release 1.1
+     - GDS, whole sign-off run with the release bars (under way)
+     - +11.9 (sign-off at SS: see the record)
+     - 0
+     - +9.2 (sign-off at FF: see the record)
+     - 151 tracks over the adjusted capacity, none over the layers'
+     - 0
+     - 19,936
 
 Runs that judge the bench, its mutants and the time of CI, without a new layout, are kept in their own records: "Bench coverage and the second mutants round" and "Surviving mutants and CI time".
