@@ -434,7 +434,7 @@ Scan chain order
 
 The chains are stitched after the first global placement, where CI's floorplan check sees them: the flops are shared out west to east in strips of equal count, and each chain snakes up and down its strip. That order follows position alone, so neighbours on a chain often hang on different clock leaves, and at FF a scan hop whose capture leaf is clocked later than its launch leaf needs hold delay. Release 1.0 carried about 10,600 hold buffers that drove a scan input directly.
 
-After the clock tree, stage ``10_scan_order`` reorders each chain within its own flops and pins, before any hold repair. A chain keeps its scan_in and scan_out pins, its length (1,702 or 1,703 flops) and its runs of one clock domain and edge, so the lockup latches stay where the chain passes from the ring tree to the core tree. Within a run the chain visits the clock leaves one at a time, and within a leaf the flops by nearness. From the point where the chain stands, the next leaf is the nearest one, where a leaf clocked later than the last costs 2 um of hop length for each picosecond of lateness. Buffers that repair had put on the old hops, and that drive nothing afterwards, are removed.
+After the clock tree, stage ``10_scan_order`` reorders each chain within its own flops and pins, before any hold repair. A chain keeps its scan_in and scan_out pins, its length (1,702 or 1,703 flops) and its runs of one clock domain and edge, so the lockup latches stay where the chain passes from the ring tree to the core tree. Within a run the chain visits the clock leaves one at a time, and within a leaf the flops by nearness. From the point where the chain stands, the next leaf is the nearest one, where a leaf clocked later than the last costs 2 um of hop length for each picosecond of lateness. The port buffers of scan_in and scan_out stay at the chain's ends. Buffers and inverter pairs that repair had put on the old hops stay where they still drive a functional load, since they may share a flop's output with its logic, and are removed where they drive nothing.
 
 The stage writes a second chain report, ``scan_chains_ordered.rpt``, in the format of the first. The scan shift simulation of the routed and ECO netlists reads it. Its self-test stays on the placed netlist with the placement's report. CI runs the floorplan check's chain trace on the reordered database too, and proves that database's netlist equal to the RTL, since the reorder rewires every scan input and removes buffers.
 
