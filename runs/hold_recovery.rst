@@ -164,6 +164,23 @@ The record run's frozen, placement, slack, routing and power checks passed. Its 
 
 ``make hold-compare`` on the new layout against its record run finds the routed differences smaller for the macro inputs and the scan hops, and one data pin 7.6 ps better in the flow than at sign-off, 0.6 ps over the routed margin. Sign-off hold is +9.1 ps there too, since that end had slack to spare; the next rebuild should take the routed margin to 8 ps.
 
+Release run of the block
+------------------------
+
+``make signoff-block`` ran in a fresh clone with an empty ``build/`` at commit 7a92af2, which holds the block's renewed record and changes no layout input after the record run's commit. It took 8,564 s (2 h 22 min 44 s): the layout to GDS 8 minutes, the hand-off views with their read-back, view check and compare and the own checks 6 minutes, the sign-off run 2 h 8 min 25 s. The clone's final DEF and netlist are byte for byte those of the build that the record runs, the ECO and ``make hold-compare`` used.
+
+.. code-block:: text
+
+    PASS  rebuilt      2 of 2 items passed, 0 s
+    PASS  rtl          7 of 7 items passed, 7344 s
+            note: not a full proof: 5 of 83964 compare points rest on 20000 random cycles
+    PASS  drc          3 of 3 items passed, 7586 s
+            note: the deck ran on 145 of the die's 722 windows; --seed draws others
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS lynden_tae: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+The lock check was not applicable because the clone stood where no ``../shared/lock`` lies beside it (``there is no ../shared/lock, so nothing was compared``); in release 1.0's runs it passed. Its other figures: IR drop 2.36% on VDD and 1.60% on VSS, coverage 99.9% of lines and 99.6% of branches, mutants 27 of 30 and 19 of 20, gatesim 24 of 24, the hand-off pin table and top constraints equal to the committed ones.
+
 CI time
 -------
 
@@ -222,7 +239,7 @@ The critical path is still the layout lane's placement and early checks; the new
 What was not run or not met
 ---------------------------
 
-- The release run of the ECO level was not made in this release's work: a whole run of each level takes about two and a half hours, and only one whole run is made at a time. The ECO level has its record run (``signoff run signoff/lynden_tae_eco.toml --only placement,routing,power,slack,frozen,goals --record -j 4``), its own checks (``make eco-checks``) and its proof against the patched RTL (``make eco-equivalence``, EQUIVALENT).
+- The release run of the ECO level was not made: a whole run of each level takes over two hours, only one whole run is made at a time, and the block's took the time there was. The ECO level is therefore not signed off at 1.1. The ECO level has its record run (``signoff run signoff/lynden_tae_eco.toml --only placement,routing,power,slack,frozen,goals --record -j 4``), its own checks (``make eco-checks``) and its proof against the patched RTL (``make eco-equivalence``, EQUIVALENT).
 - The data-input hold buffers did not fall, and the global-route stage adds most of them. The routed layouts were not tried with a smaller global-route margin.
 - The reorder broke lane B's logic in one trial, and CI then proved only the placed netlist, which the reorder comes after. The simulation that found it is the ECO's netlist edit, which compares the next state of 138 registers; every register was then compared in a one-off simulation, not in a committed check. CI now proves the reordered netlist instead (commit 970eaf4). On the broken trial's netlist, made again with that trial's script, the proof ended ``INCONCLUSIVE (exit 2)`` after about 15 minutes, with no relation found between the registers, which fails CI; on the fixed one it gives ``EQUIVALENT`` in 100 s.
 - The ECO scripts changed: new cells are placed by their drivers and loads, and the SLVT swap in place takes every late path through the change's cells. The netlist edit itself is unchanged.

@@ -262,10 +262,10 @@ Each row is one run of the flow that decided something. The records beside this 
      - 19,973
    * - release run of the block (commit 7a92af2, fresh clone)
      - Release 1.1
-     - GDS, whole sign-off run with the release bars (under way)
-     - +11.9 (sign-off at SS: see the record)
+     - GDS, whole sign-off run with the release bars, SIGNOFF PASS
+     - +11.9 (sign-off at SS: +26.5)
      - 0
-     - +9.2 (sign-off at FF: see the record)
+     - +9.2 (sign-off at FF: +9.1, shift mode +9.1)
      - 151 tracks over the adjusted capacity, none over the layers'
      - 0
      - 19,936
