@@ -179,7 +179,7 @@ Release run of the block
     PASS  record       23 of 23 items passed, 0 s
     SIGNOFF PASS lynden_tae: 29 passed; not applicable: lock, frozen, antenna, levels, faults
 
-The lock check was not applicable because the clone stood where no ``../shared/lock`` lies beside it (``there is no ../shared/lock, so nothing was compared``); in release 1.0's runs it passed. Its other figures: IR drop 2.36% on VDD and 1.60% on VSS, coverage 99.9% of lines and 99.6% of branches, mutants 27 of 30 and 19 of 20, gatesim 24 of 24, the hand-off pin table and top constraints equal to the committed ones.
+The lock check was not applicable because no locked copy of the limits lay beside the clone to compare with; in release 1.0's runs it passed, and ``signoff lock`` on the working copy passes. Its other figures: IR drop 2.36% on VDD and 1.60% on VSS, coverage 99.9% of lines and 99.6% of branches, mutants 27 of 30 and 19 of 20, gatesim 24 of 24, the hand-off pin table and top constraints equal to the committed ones.
 
 CI time
 -------
