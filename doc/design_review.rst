@@ -156,7 +156,7 @@ The plan for release 1.1 was reviewed against the block's own budgets and checks
      - The release run compares its figures with ``runs/signoff.csv`` within 2%. Cell area 20,810 um2 allows 416 um2 of movement and the hold buffers alone are about 1,436 um2, so the record check fails at both levels, and a record run and a release run together do not fit within a working day.
      - high
      - Both layouts are built first, the record is renewed with ``--only`` on the checks whose figures move, at both levels, and committed in a commit that changes no layout input. The release run then starts on its own from a fresh clone.
-     - The record runs, then ``make signoff`` with the release bars
+     - The record runs, then the release runs of both levels at commit 0fe6b3a, SIGNOFF PASS at each
    * - F2
      - Long scan hops read up to 8 ps better in the flow than at sign-off, so a hop repaired to a 3 ps margin reads about -5 ps at sign-off, in both modes, since a scan input's hold is timed whatever the enable. Ordering by clock leaf adds a long hop at each leaf change. The global-route stage's difference to sign-off was never measured, and the kit's hold cells are barred by the ``*xp*`` dont-use pattern that synthesis shares.
      - high

@@ -181,6 +181,33 @@ Release run of the block
 
 The lock check was not applicable because no locked copy of the limits lay beside the clone to compare with; in release 1.0's runs it passed, and ``signoff lock`` on the working copy passes. Its other figures: IR drop 2.36% on VDD and 1.60% on VSS, coverage 99.9% of lines and 99.6% of branches, mutants 27 of 30 and 19 of 20, gatesim 24 of 24, the hand-off pin table and top constraints equal to the committed ones.
 
+Release runs of both levels
+---------------------------
+
+Both levels were run again at commit 0fe6b3a in a fresh clone with an empty ``build/``, ``make signoff-eco`` first and ``make signoff-block`` after it, so that one sign-off run ran at a time. This time a locked copy of the limits lay beside the clone, and the lock check compared with it. The two commands took 9,911 s (2 h 45 min 11 s) together on the 15-core machine: the layout to GDS 4 minutes, the ECO with its proof, hand-off views and own checks 7 minutes, the ECO level's sign-off run 4,473 s, the block's hand-off views, compare and own checks 4 minutes, and the block's sign-off run 4,523 s. The slowest checks were mutants (4,474 s), drc (4,290 s on the block, 4,350 s on the ECO) and rtl (3,893 s and 2,315 s).
+
+.. code-block:: text
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  frozen       7 of 7 items passed, 411 s
+            note: placement: frozen.except allows 29 changes
+    PASS  rtl          7 of 7 items passed, 2315 s
+            note: not a full proof: 5 of 83964 compare points rest on 20000 random cycles
+    PASS  drc          3 of 3 items passed, 4350 s
+            note: the deck ran on 145 of the die's 722 windows; --seed draws others
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS lynden_tae-eco: 31 passed; not applicable: antenna, levels, faults
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  rtl          7 of 7 items passed, 3893 s
+            note: not a full proof: 5 of 83964 compare points rest on 20000 random cycles
+    PASS  drc          3 of 3 items passed, 4290 s
+            note: the deck ran on 145 of the die's 722 windows; --seed draws others
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS lynden_tae: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The clone's figures are those of the record runs: the ECO's 310 cells added, 29 removed, 85 resized, 0 moved and 716 nets rerouted, its cell area 19,973 um2 and wire length 1,255,949 um, and the block's cell area 19,936 um2. Setup at SS is +22.1 ps on the ECO and +26.5 ps on the block, hold at FF +9.1 ps on both, in both modes. IR drop is 2.36% on VDD and 1.60% on VSS at both levels, an estimate. The ECO level's coverage is 99.9% of lines and 99.6% of branches, its mutants 27 of 30 and 20 of 20, and gatesim 24 of 24 on both. ``make eco-checks`` and ``make checks`` passed in the same runs, the ECO netlist was proved EQUIVALENT to the patched RTL, and the rebuilt pin table and top constraints were equal to the committed ones.
+
 CI time
 -------
 
@@ -239,8 +266,9 @@ The critical path is still the layout lane's placement and early checks; the new
 What was not run or not met
 ---------------------------
 
-- The release run of the ECO level was not made: a whole run of each level takes over two hours, only one whole run is made at a time, and the block's took the time there was. The ECO level is therefore not signed off at 1.1. The ECO level has its record run (``signoff run signoff/lynden_tae_eco.toml --only placement,routing,power,slack,frozen,goals --record -j 4``), its own checks (``make eco-checks``) and its proof against the patched RTL (``make eco-equivalence``, EQUIVALENT).
 - The data-input hold buffers did not fall, and the global-route stage adds most of them. The routed layouts were not tried with a smaller global-route margin.
 - The reorder broke lane B's logic in one trial, and CI then proved only the placed netlist, which the reorder comes after. The simulation that found it is the ECO's netlist edit, which compares the next state of 138 registers; every register was then compared in a one-off simulation, not in a committed check. CI now proves the reordered netlist instead (commit 970eaf4). On the broken trial's netlist, made again with that trial's script, the proof ended ``INCONCLUSIVE (exit 2)`` after about 15 minutes, with no relation found between the registers, which fails CI; on the fixed one it gives ``EQUIVALENT`` in 100 s.
 - The ECO scripts changed: new cells are placed by their drivers and loads, and the SLVT swap in place takes every late path through the change's cells. The netlist edit itself is unchanged.
 - The spare cells are not used by any change yet, so no metal-only ECO has been tried on them.
+- The release runs used ``make signoff-eco`` and ``make signoff-block`` as two commands, ECO first, so that the level not yet signed off at 1.1 had its verdict first. ``make signoff`` runs the same two targets with the block first; it was not run as one command at 1.1.
+- The DRC deck ran on 145 of the 722 windows in each run, the same windows as before, and no run drew others.

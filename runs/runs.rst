@@ -269,5 +269,23 @@ Each row is one run of the flow that decided something. The records beside this 
      - 151 tracks over the adjusted capacity, none over the layers'
      - 0
      - 19,936
+   * - release run of the ECO level (commit 0fe6b3a, fresh clone)
+     - Release 1.1
+     - ECO database with GDS, whole sign-off run with the release bars, SIGNOFF PASS
+     - +11.7 (sign-off at SS: +22.1)
+     - 0
+     - +9.2 (sign-off at FF: +9.1, shift mode +9.1)
+     - not recorded
+     - 0
+     - 19,973
+   * - release run of the block (commit 0fe6b3a, same clone, after the ECO level's)
+     - Release 1.1
+     - GDS, whole sign-off run with the release bars, SIGNOFF PASS
+     - +11.9 (sign-off at SS: +26.5)
+     - 0
+     - +9.2 (sign-off at FF: +9.1, shift mode +9.1)
+     - 151 tracks over the adjusted capacity, none over the layers'
+     - 0
+     - 19,936
 
 Runs that judge the bench, its mutants and the time of CI, without a new layout, are kept in their own records: "Bench coverage and the second mutants round" and "Surviving mutants and CI time".
