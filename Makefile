@@ -8,6 +8,7 @@ include flow/checks.mk
 include flow/handoff.mk
 include model/model.mk
 include eco/eco.mk
+include eco2/eco2.mk
 include flow/eco_layout.mk
 include tools/mutant_proofs.mk
 
