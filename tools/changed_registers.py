@@ -8,25 +8,34 @@ import sys
 def main():
     report = json.load(open(sys.argv[1]))
 
-    # The report lists the differing points either in its diagnosis or in
-    # the reason for the verdict, depending on how the sweep ended
+    # The reason for the verdict lists every differing point. The diagnosis
+    # lists only those that its own search reached, so it stands in only
+    # where the report has no such reason and the diagnosis is complete.
     names = []
-    if "diagnosis" in report:
-        names = [point["golden"] for point in report["diagnosis"]["failing"]]
-    else:
-        for reason in report.get("reasons", []):
-            if reason.get("code") != "points-left":
-                continue
-            objects = reason.get("objects", [])
-            if len(objects) != reason.get("objects_count"):
-                print(f"changed_registers: {len(objects)} of {reason.get('objects_count')} points listed", file=sys.stderr)
+    reasons = [reason for reason in report.get("reasons", []) if reason.get("code") == "points-left"]
+    for reason in reasons:
+        objects = reason.get("objects", [])
+        if len(objects) != reason.get("objects_count"):
+            print(f"changed_registers: {len(objects)} of {reason.get('objects_count')} points listed", file=sys.stderr)
+            return 1
+        for entry in objects:
+            kind, _, point = entry.partition(" ")
+            if kind != "differs":
+                print(f"changed_registers: point not decided: {entry}", file=sys.stderr)
                 return 1
-            for entry in objects:
-                kind, _, point = entry.partition(" ")
-                if kind != "differs":
-                    print(f"changed_registers: point not decided: {entry}", file=sys.stderr)
-                    return 1
-                names.append(point)
+            names.append(point)
+    diagnosis = report.get("diagnosis", {})
+    diagnosed = [point["golden"] for point in diagnosis.get("failing", [])]
+    if reasons:
+        outside = sorted(set(diagnosed) - set(names))
+        if outside:
+            print(f"changed_registers: the diagnosis names {outside[0]}, which the verdict does not list", file=sys.stderr)
+            return 1
+    elif diagnosed:
+        if diagnosis.get("undecided"):
+            print(f"changed_registers: the diagnosis left {diagnosis['undecided']} points undecided", file=sys.stderr)
+            return 1
+        names = diagnosed
     if report.get("verdict") != "EQUIVALENT" and not names:
         print(f"changed_registers: verdict {report.get('verdict')} lists no differing point", file=sys.stderr)
         return 1
