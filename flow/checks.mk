@@ -120,3 +120,27 @@ hold-compare:
 	        cat $(HOLD_DIR)/$$mode.$$wires.txt; test $$status -eq 0 || exit 1; \
 	    done; \
 	done
+
+.PHONY: setup-compare
+
+# The flow's setup at SS on the routed wires against sign-off's figures of
+# the same layout, endpoint by endpoint. The opcode 11 change's go figures
+# come from this (specification, section "Opcode 11 in the metal layers").
+# Few ends lie within 30 ps at sign-off, so ends under 150 ps count as near,
+# which takes in the patch points of the change. Shift mode is left out:
+# its ends have over a nanosecond of setup slack.
+SETUP_NEAR := 150
+
+setup-compare:
+	@mkdir -p $(HOLD_DIR)
+	@for mode in func; do \
+	    test -s $(HOLD_SIGNOFF)/timing/$$mode/SS/sta.tsv \
+	        || { echo "setup-compare: $(HOLD_SIGNOFF)/timing/$$mode/SS/sta.tsv is missing or empty"; exit 1; }; \
+	    echo "setup-compare: $$mode mode, extracted wires"; \
+	    HOLD_DB=$(HOLD_DB) HOLD_MODE=$$mode HOLD_WIRES=extracted HOLD_KIND=max HOLD_OUT=$(HOLD_DIR)/$$mode.setup.end \
+	        FLOW_DIR=$(HOLD_DIR) $(call run_layout,flow/hold_endpoints.tcl) > $(HOLD_DIR)/$$mode.setup.log 2>&1 \
+	        || { tail -n 20 $(HOLD_DIR)/$$mode.setup.log; exit 1; }; \
+	    python3 flow/hold_compare.py --kind max --near $(SETUP_NEAR) $(HOLD_DIR)/$$mode.setup.end $(HOLD_SIGNOFF)/timing/$$mode/SS/sta.tsv \
+	        $(HOLD_DEF) > $(HOLD_DIR)/$$mode.setup.txt; status=$$?; \
+	    cat $(HOLD_DIR)/$$mode.setup.txt; test $$status -eq 0 || exit 1; \
+	done

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold slack of the flow's wire models against sign-off's, endpoint by endpoint."""
+"""Hold or setup slack of the flow's wire models against sign-off's, endpoint by endpoint."""
 
 import argparse
 import math
@@ -28,13 +28,13 @@ def read_flow(path):
     return slacks
 
 
-def read_signoff(path):
-    """Hold slacks in ps and startpoints from sign-off's facts of one mode and corner."""
+def read_signoff(path, kind="min"):
+    """Hold (min) or setup (max) slacks in ps and startpoints from sign-off's facts of one mode and corner."""
     slacks, starts = {}, {}
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             fields = line.rstrip("\n").split("\t")
-            if fields[0] != "slack" or fields[1] != "min":
+            if fields[0] != "slack" or fields[1] != kind:
                 continue
             if len(fields) != 7:
                 raise ValueError(f"{path}:{number}: a slack line with {len(fields)} fields")
@@ -42,7 +42,7 @@ def read_signoff(path):
             slacks[pin] = 1000.0 * float(fields[4])
             starts[pin] = unescape(fields[6])
     if not slacks:
-        raise ValueError(f"{path} holds no hold slack")
+        raise ValueError(f"{path} holds no {kind} slack")
     return slacks, starts
 
 
@@ -66,9 +66,9 @@ def classify(pin, start, places, macros):
     raise ValueError(f"hop length {length} fits no class")
 
 
-def compare(flow_path, signoff_path, def_path, near, least):
+def compare(flow_path, signoff_path, def_path, near, least, kind="min"):
     flow = read_flow(flow_path)
-    signoff, starts = read_signoff(signoff_path)
+    signoff, starts = read_signoff(signoff_path, kind)
     design = read_def(def_path)
     places = {unescape(name): (c["x"] / design.units, c["y"] / design.units)
               for name, c in design.components.items() if c["x"] is not None}
@@ -107,7 +107,7 @@ def compare(flow_path, signoff_path, def_path, near, least):
     largest = max(max(row[0] for row in rows if row[1] < near) for rows in classes.values()
                   if any(row[1] < near for row in rows))
     print(f"compare: near ends (sign-off slack under {near:g} ps), classes of {least} or more: the worst class "
-          f"is {worst_class[0]}, where the flow reads hold {worst_class[3]:.2f} ps better than sign-off at the "
+          f"is {worst_class[0]}, where the flow reads {'hold' if kind == 'min' else 'setup'} {worst_class[3]:.2f} ps better than sign-off at the "
           f"median, {worst_class[1]:.2f} ps at the 99th percentile and {worst_class[2]:.2f} ps at most; "
           f"{largest:.2f} ps at most over every class")
     print(f"compare: margin for a repair on these wires before routing {math.ceil(worst_class[3]):d} ps "
@@ -118,17 +118,18 @@ def compare(flow_path, signoff_path, def_path, near, least):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("flow", help="the flow's endpoint report (report_checks -format end)")
-    parser.add_argument("signoff", help="sign-off's timing facts of the same mode at FF")
+    parser.add_argument("signoff", help="sign-off's timing facts of the same mode at FF, or at SS for setup")
     parser.add_argument("def_file", help="DEF of the layout, for hop lengths")
     parser.add_argument("--near", type=float, default=30.0, help="sign-off slack in ps under which an end is near")
     parser.add_argument("--least", type=int, default=50, help="near ends that a class needs to set a margin")
+    parser.add_argument("--kind", choices=("min", "max"), default="min", help="hold (min) or setup (max)")
     args = parser.parse_args()
     for path in (args.flow, args.signoff, args.def_file):
         if not os.path.isfile(path):
             print(f"compare: FAIL, {path} is missing")
             return 1
     try:
-        compare(args.flow, args.signoff, args.def_file, args.near, args.least)
+        compare(args.flow, args.signoff, args.def_file, args.near, args.least, args.kind)
     except (ValueError, IndexError) as error:
         print(f"compare: FAIL, {error}")
         return 1

@@ -1,7 +1,8 @@
-# Hold slack of every endpoint at FF, on one wire model
+# Hold slack of every endpoint at FF, or setup slack at SS, on one wire model
 
 # Time one corner alone, as sign-off does, so that its figures compare
-set kit_corners fast
+set kind [expr {[info exists env(HOLD_KIND)] ? $env(HOLD_KIND) : "min"}]
+set kit_corners [dict get {min fast max slow} $kind]
 source $env(REPO_ROOT)/flow/common.tcl
 read_db $env(HOLD_DB)
 
@@ -37,5 +38,5 @@ if {$wires eq "extracted"} {
 
 # Write one line for each endpoint
 set path $env(HOLD_OUT)
-report_checks -path_delay min -format end -group_path_count 1000000 -endpoint_path_count 1 -digits 2 > $path
-report [format "%s mode, %s wires: hold_worst_slack_ps %.2f, endpoints in %s" $mode $wires [sta::worst_slack -min] $path]
+report_checks -path_delay $kind -format end -group_path_count 1000000 -endpoint_path_count 1 -digits 2 > $path
+report [format "%s mode, %s wires: %s worst slack %.2f ps, endpoints in %s" $mode $wires $kind [sta::worst_slack -$kind] $path]

@@ -36,6 +36,13 @@ max = 0
 figure = "cells_moved"
 max = 0
 
+# Bounds of the rerouted nets, derived in the specification's section on
+# opcode 11 in the metal layers
+[[goal]]
+figure = "nets_rerouted"
+min = 47
+max = 61
+
 # The change keeps every pin and clock, so its hand-off files equal the
 # committed ones
 [[rebuilt]]

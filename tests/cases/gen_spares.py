@@ -61,6 +61,57 @@ def spares():
     return cells, nets
 
 
+def clean_clusters(clusters):
+    """Complete clusters with every input on the tie net and no output wired."""
+    cells, nets = [], {}
+    for row, (group, cluster) in enumerate(clusters):
+        prefix = f"spare_{group}_{cluster}"
+        tie_net = nets.setdefault(f"{prefix}_low", [(f"{prefix}_tie", "L")])
+        x = 2160
+        cells.append((f"{prefix}_tie", "TIELOx1_ASAP7_75t_L", "FIXED", x, row))
+        x += WIDTHS["TIELOx1"]
+        for role, master, inputs in GATES:
+            cells.append((f"{prefix}_{role}", master + "_ASAP7_75t_L", "FIXED", x, row))
+            x += WIDTHS[master]
+            tie_net += [(f"{prefix}_{role}", pin) for pin in inputs]
+    return cells, nets
+
+
+# Registers of the metal-layer change case: the first two are the change's
+REGISTERS = [("changed_reg", "DFFHQNx1_ASAP7_75t_R", "PLACED", 6480, 0),
+             ("changed_reg2", "DFFHQNx1_ASAP7_75t_R", "PLACED", 6480, 1),
+             ("other_reg", "DFFHQNx1_ASAP7_75t_R", "PLACED", 6480, 2)]
+
+
+def change(nets):
+    """The start's spares after a change with one planned use and two faults in the wiring."""
+    nets = {name: list(terms) for name, terms in nets.items()}
+
+    def rewire(inst, pin, net):
+        for terms in nets.values():
+            if (inst, pin) in terms:
+                terms.remove((inst, pin))
+        nets.setdefault(net, []).append((inst, pin))
+
+    # Planned: a lane_a nand2 into a changed register
+    rewire("spare_lane_a_00_nand2", "A", "cmd_valid_buf")
+    rewire("spare_lane_a_00_nand2", "B", "cmd_valid_n")
+    nets["patch_nand"] = [("spare_lane_a_00_nand2", "Y"), ("changed_reg", "D")]
+    # Unplanned: a lane_a nor2
+    rewire("spare_lane_a_00_nor2", "A", "cmd_valid_buf")
+    nets["patch_nor"] = [("spare_lane_a_00_nor2", "Y"), ("changed_reg2", "D")]
+    # Planned, but it feeds a register outside the change
+    rewire("spare_spread_00_xor2", "A", "cmd_valid_buf")
+    nets["patch_xor"] = [("spare_spread_00_xor2", "Y"), ("other_reg", "D")]
+    return nets
+
+
+def moved_free_spare(cell):
+    """The third fault: a free spare one site to the right of its start."""
+    name, master, status, x, row = cell
+    return (name, master, status, x + 54 if name == "spare_spread_00_inv" else x, row)
+
+
 def write(path, title, cells, nets):
     lines = [f"# {title}", "# Written by gen_spares.py", "VERSION 5.8 ;", 'DIVIDERCHAR "/" ;',
              'BUSBITCHARS "[]" ;', "DESIGN lynden_tae ;", "UNITS DISTANCE MICRONS 1000 ;",
@@ -90,6 +141,20 @@ def main():
     write(HERE / "spares_none.def", "Layout without spare cells for the census self-test", CELLS, NETS)
     cells, nets = spares()
     write(HERE / "spares_broken.def", "Spare clusters with faults for the census self-test", CELLS + cells, nets)
+
+    cells, spare_nets = clean_clusters([("lane_a", "00"), ("spread", "00")])
+    start_nets = {**NETS, **spare_nets}
+    write(HERE / "spares_change_start.def", "Clean spare clusters before a metal-layer change, for the census self-test",
+          CELLS + REGISTERS + cells, start_nets)
+    write(HERE / "spares_change.def", "Spare clusters after a metal-layer change with faults, for the census self-test",
+          CELLS + REGISTERS + [moved_free_spare(cell) for cell in cells], change(start_nets))
+    (HERE / "spares_change_registers.txt").write_text("changed_reg\nchanged_reg2\n")
+    (HERE / "spares_change_plan.rst").write_text(
+        "Planned spare use of the census self-test, written by gen_spares.py\n\n"
+        ".. list-table:: Planned spare use\n   :header-rows: 1\n\n"
+        "   * - group\n     - role\n     - gates\n"
+        "   * - lane_a\n     - nand2\n     - 1\n"
+        "   * - spread\n     - xor2\n     - 1\n")
 
 
 if __name__ == "__main__":
