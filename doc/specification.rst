@@ -566,6 +566,241 @@ The 54% target set the outline at the RTL freeze, and the die-area goal holds it
 
 The own check holds the routed layout between a floor and a ceiling. Above 55% the layout has outgrown the outline. The floor is 51.6%: had every hold buffer gone, the figure would be 52.2%, and the routed layouts on this outline have spread over 0.6 points between runs. Below it the layout has lost cells. The placed design, which has the spares but no tree, hold buffers or routed repair yet, is held to the same bounds less 1.0 point, the growth that the prediction leaves between release 1.0's placed figure with the spares (51.5%) and the routed one.
 
+Opcode 11 in the metal layers
+-----------------------------
+
+Release 1.2 turns opcode 11 into compare-and-swap-if-not-equal and makes the ID register read 0x7AE0_0101. It is a third level, ``lynden_tae-eco2``, built on the ECO level's routed layout with the spare cells alone, so every cell keeps its master, place and orientation and only the wiring changes. The RTL, model, bench and interface changes are patches in ``eco2/``, which ``make eco2-source`` applies to a copy of the ECO's patched sources under ``build/eco2/source``. The base and ECO levels do not change.
+
+Registers that change
+~~~~~~~~~~~~~~~~~~~~~
+
+The ECO's synthesized netlist and the resynthesized twice-patched RTL, compared register by register (``make eco2-compare``), differ at 139 registers and nowhere else:
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - instance
+     - change
+   * - ``new_value``, 64 bits each
+     - ``u_lane_a``, ``u_lane_b``
+     - opcode 11 takes the operand on an unequal word
+   * - ``head``, ``skid`` (status, 2 bits each), ``head_exec``, ``head_post``, ``head_error``, ``skid_exec``, ``skid_post``, ``skid_error``
+     - ``u_ingress``
+     - opcode 11 is no longer reserved
+   * - ``read_value[0]``
+     - ``u_ring``
+     - register 0 reads 1 in bit 0
+
+The patch is derived on the ECO's routed netlist. In each lane the result select is reached from the opcode and the CAS equality through a few control nets, and the patch rewires only those. For opcode 11 it gives each control net the value that it has for opcode 9 with the opposite outcome of the compare, so the 64 per-bit selects need no change. A simulation of both lanes' selects over random and near-equal words confirmed, before any layout run, that only four control pins in lane A and five in lane B differ between the two cases.
+
+Reused nets
+~~~~~~~~~~~
+
+``make eco2-net-proofs`` proves each net that the patch reads or cuts equal to the RTL signal below, from the lane's execute stage (``opcode``, ``compare``) and ``old_value``, the command port or the ring node, and ``make eco2-net-proofs-selftest`` shows each proof failing against the signal's complement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - nets
+     - unit
+     - RTL signal
+   * - ``_005146_``, ``_005147_``, ``_005149_``; ``_031649_``, ``_030574_``
+     - lane A
+     - ``~opcode[0]``, ``~opcode[1]``, ``~opcode[3]``; ``opcode[2]``, ``opcode[1]``
+   * - ``_004924_``, ``_004925_``, ``_004927_``; ``_031640_``, ``_031639_``
+     - lane B
+     - ``~opcode[0]``, ``~opcode[1]``, ``~opcode[3]``; ``opcode[2]``, ``opcode[1]``
+   * - ``_066621_`` (lane A), ``_081449_`` (lane B)
+     - lanes
+     - ``(old_value != compare) & opcode[0] & opcode[3]``
+   * - ``_066620_`` (lane A); ``_066619_`` (lane A), ``_076971_`` (lane B)
+     - lanes
+     - ``take = (opcode == 8) | (opcode == 9 & old_value == compare)``; ``~take``
+   * - ``_031507_``
+     - lane A
+     - ``~opcode[0] | opcode[1]``
+   * - ``_048769_``
+     - lane B
+     - ``opcode[0] & ~opcode[1]``
+   * - ``eco_net_1``; ``net12677``
+     - ingress
+     - ``cmd_data[3] & (cmd_data[2] | cmd_data[1] & cmd_data[0])``; ``cmd_data[0]``
+   * - ``_059197_``; ``_059167_``
+     - ring
+     - ``ring_in_data != 0``; ``~(ring_in_data == 1 & control[0] | ring_in_data == 3 & status_copy[104] | ring_in_data == 4 & status_copy[64])``
+
+The patch
+~~~~~~~~~
+
+``eco2/metal_patch.txt`` holds the patch as gates by role, and ``flow/eco2_spares.py`` maps each gate onto the nearest free spare of its role to the drivers of its inputs and the loads of its output.
+
+- Decode in each lane: ``is11 = (opcode == 11)`` from two NOR2 gates, a NAND2 and an inverter on the opcode register's outputs.
+- Lane A: the take-operand pin gets ``take | is11 & ne`` (two NAND2 gates on ``~take``), the keep-old pin gets ``_066621_ ^ is11`` (XOR2), three pins of ``opcode[1]`` get ``opcode[1] & ~is11`` (NOR2), and two pins of ``~opcode[0] | opcode[1]`` get that net ``& ~is11`` (AO22 with a tied pair).
+- Lane B: the same in its own decode, on five pins: keep-old (XOR2), ``opcode[1]`` (NOR2), ``opcode[0] & ~opcode[1] | is11`` (AO22), ``~opcode[1] | is11`` (NAND2), and ``~take & ~(is11 & ne)`` (NAND2 and AO22 with a tied pair).
+- Ingress: the reserved-opcode gate ``eco_2`` (AO32) computes ``cmd_data[3] & cmd_data[1] & cmd_data[0] | cmd_data[3] & cmd_data[2]``. Its pin A2 (``cmd_data[0]``) is tied to the nearest cluster's low net, which leaves ``cmd_data[3] & cmd_data[2]``, so only opcodes 12 to 15 are reserved. No gate is needed.
+- Ring: pin A1 of the read-data gate of bit 0 takes ``_059167_ & (ring_in_data != 0)`` (AO22 with a tied pair), so register 0 reads 1 there.
+
+A per-bit select on the 64 result bits of each lane would need 128 selects and drivers for two 64-load control nets, more than the stock of any group. The patch sits only on nets that the opcode and the CAS equality alone feed.
+
+Spares used
+~~~~~~~~~~~
+
+The lanes' result selects and their control lie at the east end of the lane region, beside the response unit, 33 um (lane A) and 65 um (lane B) from the centroids of the lane registers around which the ``lane_a`` and ``lane_b`` groups stand. The nearest spares are therefore those of the ``response`` and ``spread`` groups and the east edge of ``lane_a``. The spare census holds the used spares to this table, by group and role, and fails on any other use.
+
+.. list-table:: Planned spare use
+   :header-rows: 1
+
+   * - group
+     - role
+     - gates
+   * - response
+     - nor2
+     - 3
+   * - response
+     - nand2
+     - 3
+   * - response
+     - inv
+     - 1
+   * - response
+     - xor2
+     - 1
+   * - response
+     - ao22
+     - 1
+   * - spread
+     - nor2
+     - 2
+   * - spread
+     - nand2
+     - 1
+   * - spread
+     - inv
+     - 1
+   * - spread
+     - xor2
+     - 1
+   * - spread
+     - ao22
+     - 2
+   * - lane_a
+     - nor2
+     - 1
+   * - lane_a
+     - nand2
+     - 2
+   * - lane_a
+     - ao22
+     - 1
+   * - scoreboard
+     - tie
+     - 1
+
+That is 20 gates and one tie cell, within every group's stock (eight of each role in ``response``, 32 in ``spread``, 24 in ``lane_a``). No buffer or inverter beyond the two decode inverters is used, so all 110 BUFx2 and 108 INVx2 spares stay for hold or drive repairs. A tie pair on an AO22 takes the low net of the gate's own cluster.
+
+Timing at the patch points
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every spare is an LVT gate at x1 or x2, and a swap to SLVT would change the base layers, so the patch must fit the slack that the control nets have. The opcode register's outputs are early, so only the pins on the compare's path matter. The table gives the flow's setup slack at SS through each such pin on the ECO layout, and on a trial of the change's layout stage at the same commit, with the spare that drives the pin, its delay and the length of its output wire. The trial replaced a first mapping in which an AO22 after the inverter of ``~take`` left lane A's pin at 22.0 ps and lane B's at 34.7 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - function
+     - ECO layout
+     - predicted
+     - spare, delay, wire
+   * - ``_154879_/B`` (lane A)
+     - take operand
+     - 143.8 ps
+     - 42.5 ps
+     - NAND2x1 ``spare_response_04_nand2``, 63.2 ps, 24.4 um
+   * - ``_154874_/C2`` (lane A)
+     - keep old
+     - 189.8 ps
+     - 114.0 ps
+     - XOR2x1 ``spare_response_05_xor2``, 39.2 ps, 24.1 um
+   * - ``_165818_/C1`` (lane B)
+     - not take operand
+     - 186.2 ps
+     - 49.2 ps
+     - AO22x1 ``spare_lane_a_16_ao22``, 61.3 ps, 22.0 um
+   * - ``_165053_/C2`` (lane B)
+     - keep old
+     - 178.3 ps
+     - 85.8 ps
+     - XOR2x1 ``spare_spread_22_xor2``, 43.9 ps, 10.9 um
+   * - ``eco_2/Y`` (ingress)
+     - reserved opcode
+     - 23.8 ps
+     - 23.8 ps
+     - none: one pin tied low
+   * - ``_132511_/A1`` (ring)
+     - ID bit 0
+     - 5,310 ps
+     - 5,271 ps
+     - AO22x1 ``spare_spread_03_ao22``, 37.1 ps, 5.5 um
+
+The other patch pins keep over 260 ps. Every path through the patch meets the setup margin of 10 ps and the hold margin of 8 ps at FF in both modes on the trial, and the layout stage stops if one does not.
+
+Go or no-go
+~~~~~~~~~~~
+
+The change goes ahead in the metal layers only if the patch sits on nets that the opcode and the CAS equality alone feed, and if every predicted slack stands above the amount by which the flow reads setup better than sign-off. That amount was measured as release 1.1 measured hold: ``make setup-compare`` times the ECO layout on its extracted wires at SS with one corner loaded, and compares every endpoint with a sign-off slack run of the same layout (``signoff run signoff/lynden_tae_eco.toml --only slack``) in functional mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoints
+     - ends
+     - median
+     - 99th percentile
+     - largest
+   * - data pins, sign-off slack under 150 ps
+     - 2,568
+     - -11.5 ps
+     - 2.3 ps
+     - 3.5 ps
+   * - macro inputs, sign-off slack under 150 ps
+     - 222
+     - -15.1 ps
+     - 1.1 ps
+     - 2.6 ps
+   * - any class, any slack
+     - 57,839
+     - not computed
+     - not computed
+     - 7.0 ps (a macro input)
+
+A negative figure means that the flow reads setup worse than sign-off. The flow is pessimistic at most ends and reads at most 7.0 ps better at any end. The smallest predicted slack on the patch is 23.8 ps at the ingress, which the tie does not change, and 42.5 ps on a lane, both above 7.0 ps. The change is therefore a go in the metal layers alone.
+
+Layout
+~~~~~~
+
+``flow/eco2_metal.tcl`` reads the ECO level's routed database, rebuilt from committed sources, and wires the spares: each used input leaves its cluster's low net for the patch's net, each output drives a new net ``eco2_NAME``, and the moved load pins and the tied pin leave their nets. The wires of every net whose pins changed are removed, and those nets alone are routed again on M2 to M7, with M1 for pin access. The router moves the wires of ordinary nets to make way, which moved two neighbouring nets in a first trial, so every other signal net is held as a special net while the router runs, and its wires stand as fixed obstacles. The stage then checks the whole layout for routing violations, and refuses any cell that was added, removed, resized or moved. No fill or tap cell changes. Timing is not repaired: the spare gates can only be swapped for other spares, and the stages ``eco2_shift`` and ``12_final`` stop if a path through a patch pin misses a margin.
+
+``make eco2-mask-list`` compares the GDS of the ECO level and the new level layer by layer and fails if a base layer differs (``make eco2-mask-list-selftest`` moves one cell in a copy and shows the base layers).
+
+Figures of the change
+~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off configuration bounds the change's figures, derived from the patch before the build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bounds
+     - derivation
+   * - ``cells_added``, ``cells_removed``, ``cells_resized``, ``cells_moved``
+     - 0
+     - a change in the metal layers alone
+   * - ``nets_rerouted``
+     - 47 to 61
+     - The 20 gates' outputs are new nets, and 20 existing nets gain or lose a pin: 17 that the gates read, two whose loads move away entirely (``_066620_``, ``_030574_``) and the tied pin's net. Each cluster whose gate takes an input, and the tie's cluster, changes its low net. The six NOR2 gates lie in six clusters, so there are at least seven such nets, and at most one for each gate and the tie, 21. Any more means the router moved a held net.
+
 Model checking
 --------------
 
