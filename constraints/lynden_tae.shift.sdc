@@ -19,6 +19,15 @@ set_case_analysis 0 [get_ports ring_clk]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# Hold the functional inputs at 0: the tester keeps them still while it
+# shifts, and every flop takes its scan input anyway. This comes before the
+# mean clock arrival is taken, so that its reference register is one that
+# the scan clock reaches with these inputs held.
+set data_inputs [get_ports {cmd_valid cmd_data[*] event_valid event_data[*]
+    north_req_ready north_fill_valid north_fill_data[*] north_fill_id[*]
+    rsp0_ready rsp1_ready ring_in_valid ring_in_data[*]}]
+set_case_analysis 0 $data_inputs
+
 # Budgets count from the mean clock arrival at the port registers
 source /opt/signoff/sdc.tcl
 set scan_outside [at_mean_arrival scan_clk]
@@ -30,13 +39,6 @@ set_input_delay {*}$scan_outside -max 4000 $scan_inputs
 set_input_delay {*}$scan_outside -min 0 $scan_inputs
 set_output_delay {*}$scan_outside -max 4000 $scan_outputs
 set_output_delay {*}$scan_outside -min 0 $scan_outputs
-
-# Hold the functional inputs at 0: the tester keeps them still while it
-# shifts, and every flop takes its scan input anyway.
-set data_inputs [get_ports {cmd_valid cmd_data[*] event_valid event_data[*]
-    north_req_ready north_fill_valid north_fill_data[*] north_fill_id[*]
-    rsp0_ready rsp1_ready ring_in_valid ring_in_data[*]}]
-set_case_analysis 0 $data_inputs
 
 # Bound the functional outputs to one scan period, with no hold: the
 # tester does not sample them while it shifts.
