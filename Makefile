@@ -8,8 +8,8 @@ include flow/checks.mk
 include flow/handoff.mk
 include model/model.mk
 include eco/eco.mk
-include eco2/eco2.mk
 include flow/eco_layout.mk
+include eco2/eco2.mk
 include tools/mutant_proofs.mk
 
 SIGNOFF_CONFIG := signoff/lynden_tae.toml
@@ -24,7 +24,7 @@ help:
 	@echo "make equivalence placed netlist against the RTL"
 	@echo "make early       sign-off's early checks on the placed design"
 	@echo "make gds         the whole layout to GDS"
-	@echo "make signoff     both levels to GDS with hand-off views, own checks and sign-off"
+	@echo "make signoff     every level to GDS with hand-off views, own checks and sign-off"
 	@echo "make handoff     hand-off views of the signed-off layout"
 	@echo "make checks      own checks of the routed design"
 	@echo "make model       Murphi models (outside CI)"
@@ -32,6 +32,8 @@ help:
 	@echo "make eco-layout  the ECO database from the signed-off layout, in build/eco/flow"
 	@echo "make eco-equivalence  ECO netlist against the patched RTL"
 	@echo "make eco-handoff hand-off views of the ECO layout"
+	@echo "make eco2-layout the opcode 11 change on spare gates, in build/eco2/flow"
+	@echo "make eco2-checks own checks of the opcode 11 layout, spare census and mask list"
 	@echo "make mutant-proofs  surviving mutants proved equal to the frozen RTL"
 	@echo "make mutant-proofs-selftest  a caught mutant shown different by the same proof"
 
@@ -88,18 +90,35 @@ ci-placed:
 	@$(call ci_step,check-scan-order)
 	@$(call ci_step,eco-bench-quick,ECO_BENCH_JOBS=4)
 	@$(call ci_step,eco-model-selftest)
+	@$(call ci_step,ci-levels-early)
 
-# Both levels: the signed-off layout and its ECO, each to GDS with its
-# hand-off views, own checks and a whole sign-off run. The two runs follow
-# each other, and four cores each keep a run within the machine's memory.
+# Early checks of the two change levels on their synthesized netlists, side
+# by side once both are synthesized
+.PHONY: ci-levels-early early-eco early-eco2
+
+ci-levels-early:
+	$(MAKE) --no-print-directory eco2-source
+	$(MAKE) --no-print-directory -j2 --output-sync=line eco-synth eco2-synth
+	$(MAKE) --no-print-directory -j2 --output-sync=line early-eco early-eco2
+
+early-eco:
+	signoff run $(SIGNOFF_ECO_CONFIG) --early $(ECO_SYNTH_NETLIST) --out $(SIGNOFF_DIR)/eco-early
+
+early-eco2:
+	signoff run $(ECO2_CONFIG) --early $(ECO2_SYNTH_NETLIST) --out $(SIGNOFF_DIR)/eco2-early
+
+# Every level: the signed-off layout, its ECO and the opcode 11 change,
+# each to GDS with its hand-off views, own checks and a whole sign-off run.
+# The runs follow each other, and four cores each keep a run within the
+# machine's memory.
 # SIGNOFF_FLAGS= gives plain runs instead of the release bars.
 SIGNOFF_FLAGS ?= --release
 SIGNOFF_ECO_CONFIG := signoff/lynden_tae_eco.toml
 
-.PHONY: signoff-block signoff-eco
+.PHONY: signoff-block signoff-eco signoff-eco2
 
-signoff: signoff-block signoff-eco
-	@echo "signoff: both levels run"
+signoff: signoff-block signoff-eco signoff-eco2
+	@echo "signoff: every level run"
 
 signoff-block: gds
 	$(MAKE) --no-print-directory handoff handoff-view-check handoff-compare
@@ -110,3 +129,11 @@ signoff-eco: gds
 	$(MAKE) --no-print-directory eco-source
 	$(MAKE) --no-print-directory eco-layout eco-equivalence eco-handoff eco-checks
 	signoff run $(SIGNOFF_ECO_CONFIG) -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/lynden_tae-eco
+
+# The opcode 11 level starts from the ECO's routed layout, so the ECO is
+# built first
+signoff-eco2: gds
+	$(MAKE) --no-print-directory eco2-source
+	$(MAKE) --no-print-directory eco-layout
+	$(MAKE) --no-print-directory eco2-layout eco2-equivalence eco2-handoff eco2-net-proofs eco2-checks
+	signoff run $(ECO2_CONFIG) -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/lynden_tae-eco2
