@@ -177,3 +177,43 @@ The plan for release 1.1 was reviewed against the block's own budgets and checks
      - medium
      - The mix has no flop, for those reasons and because the one change so far added no register. The spares go in after the stitch, tied, fixed and dont_touch.
      - ``make spare-census`` on both layouts, seen to fail on a base without spares; CI and the own checks on the spare-cell base
+
+Release 1.2: opcode 11 in the metal layers
+------------------------------------------
+
+The plan for release 1.2 was reviewed against the ECO layout's figures of release 1.1, the spare-cell plan and the sign-off command's help. Each row below is a fault of that plan, now folded into the specification's section "Opcode 11 in the metal layers", with the run that covers it (runs, record "Release 1.2").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - row
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - G1
+     - On the ECO layout the lanes' loop reads +26.2 ps (lane A) and +13.8 ps (lane B) in the flow at SS. Every spare is an LVT gate at x1 or x2, and a swap to SLVT changes the base layers, so one spare and its wire on a shared select net, which also carries the less-than comparators, takes the loop negative with no fallback.
+     - high
+     - The patch is derived on the ECO netlist before the build and sits only on nets that the opcode and the CAS equality alone feed, with a predicted slack above the flow's measured setup difference to sign-off (7.0 ps at most); otherwise the change would have been made in the base layers.
+     - Go figures in the specification (``make setup-compare``, smallest predicted slack 23.8 ps); sign-off setup at SS on the new level
+   * - G2
+     - A lane group holds 24 gates of each role at x2 at most. A patch shaped like the 1.0 change, a last select on every result bit, needs 64 selects and drivers for two 64-load control nets a lane, which no group holds by role.
+     - high
+     - The specification names each reused net with the RTL signal that it is proved equal to, and gives the 20 gates by role and group within each group's stock; no buffer is used, so all 110 stay for repairs.
+     - ``make eco2-net-proofs`` and its self-test; ``make eco2-spare-census`` against the planned use
+   * - G3
+     - A loop of DRC runs with further seeds has no bound and no verdict: each run reads 145 of 722 windows and takes over 70 minutes, and no single verdict covers the union of draws.
+     - medium
+     - No loop. DRC runs once per level in the release run. The record gives the router's violations on the changed nets and the windows around them that the run's draw did not read.
+     - Sign-off drc in the record and release runs; the record's statement of windows
+   * - G4
+     - With no row for the new level in ``runs/signoff.csv``, the record check stops the first release run, so the three levels cannot pass at one commit the first time.
+     - high
+     - A ``--record`` run of the new level, its row committed in a commit that changes no layout input, then the release run.
+     - The record run of ``lynden_tae-eco2``, then the release runs
+   * - G5
+     - ``eco.mk`` applies every ``eco/*.patch``, so a patch there would change the ECO level too; a census whose list of uses came from the change script would pass any use; CI ran ``--early`` on the base level only; the copy must change the locked bench's copies and the text of the reserved range.
+     - medium
+     - The patches stand in ``eco2/`` and are applied after the ECO's. The census reads the planned use from the specification's table and follows each used spare to the registers that the change alters. CI runs ``--early`` on the ECO and new levels' synthesized netlists. Only the copies of the locked bench files change.
+     - CI; ``make spare-census-selftest``, which fails on an unplanned use, a use outside the change and a changed free spare

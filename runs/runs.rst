@@ -287,5 +287,32 @@ Each row is one run of the flow that decided something. The records beside this 
      - 151 tracks over the adjusted capacity, none over the layers'
      - 0
      - 19,936
+   * - opcode 11, first mapping on the spares
+     - Release 1.2
+     - routed change, timed in both modes
+     - +11.7 (lane A's take-operand pin +22.0)
+     - 0
+     - +9.2
+     - 
+     - 0
+     - 19,973
+   * - opcode 11, NAND2 on the take-operand pins, other nets held
+     - Release 1.2
+     - routed change, GDS, own checks, proofs
+     - +11.7 (lowest patch pin in a lane +42.5)
+     - 0
+     - +9.2
+     - 
+     - 0
+     - 19,973
+   * - opcode 11, record run
+     - Release 1.2
+     - sign-off, FAIL on sdc alone
+     - +26.4 (sign-off)
+     - 
+     - +9.1 (sign-off)
+     - 
+     - 0 in 145 of 722 windows
+     - 19,973
 
 Runs that judge the bench, its mutants and the time of CI, without a new layout, are kept in their own records: "Bench coverage and the second mutants round" and "Surviving mutants and CI time".
