@@ -127,8 +127,8 @@ Hold at FF through every patch pin is 124.6 ps or more in the functional mode an
      - 19,973 um2
      - 19,973 um2
    * - nets routed again
-     - 716
-     - 50 (bounds 47 to 61)
+     - 716 (frozen check)
+     - 50 by the flow's count; the frozen check's count passed the goal of 47 to 61
 
 The mask list (``make eco2-mask-list``) against the ECO level's GDS shows M1 to M7 and V1 to V6 only: ``19 20 21 25 30 35 40 45 50 55 60 65 70``, with no base layer, and its self-test shows the base layers of one moved cell. ``make eco2-spare-census`` passed: 21 spares used as planned, each reaching only the registers that the change alters, and every free spare as it stood. The routed netlist was proved EQUIVALENT to the resynthesized twice-patched RTL (``make eco2-equivalence``, 78 s), and every own check of the other levels passed on it (scan shift through 16 chains, reset simulation, clock report, utilization 52.9%, SLVT 7.3%).
 
@@ -150,6 +150,11 @@ DRC windows
 -----------
 
 The record run's draw read 145 of 722 windows. ``flow/drc_windows.py`` places each drawn window by its V1 shapes and compares the changed nets' routed boxes with them: of the 49 changed nets with wires, 12 lie wholly in a drawn window, 35 partly and 2 in none (the low nets of ``spare_response_04`` and ``spare_spread_26``); ``_066620_`` has no wire left, its loads having all moved. The release runs draw again, and their windows are to be compared in the same way.
+
+CI time
+-------
+
+``.ci/run`` in a clean clone of commit 9bb250f with an empty ``HOME`` passed in 15 minutes 15 seconds, while the layouts were built again beside it. The function branch took 621 s for the bench, coverage and mutants; the layout branch 158 s to place, then beside each other the block's early checks (668 s) and the rest: the floorplan check 8 s, the spare census and self-tests 4 s, the equivalence proof 316 s, the chain trace 12 s, the ECO's design and bench checks 84 s, its model 1 s, and the two levels' synthesis and early checks 325 s.
 
 Not run or not done
 -------------------
