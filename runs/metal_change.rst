@@ -128,7 +128,7 @@ Hold at FF through every patch pin is 124.6 ps or more in the functional mode an
      - 19,973 um2
    * - nets routed again
      - 716 (frozen check)
-     - 50 by the flow's count; the frozen check's count passed the goal of 47 to 61
+     - 50 (frozen check; bounds 47 to 61)
 
 The mask list (``make eco2-mask-list``) against the ECO level's GDS shows M1 to M7 and V1 to V6 only: ``19 20 21 25 30 35 40 45 50 55 60 65 70``, with no base layer, and its self-test shows the base layers of one moved cell. ``make eco2-spare-census`` passed: 21 spares used as planned, each reaching only the registers that the change alters, and every free spare as it stood. The routed netlist was proved EQUIVALENT to the resynthesized twice-patched RTL (``make eco2-equivalence``, 78 s), and every own check of the other levels passed on it (scan shift through 16 chains, reset simulation, clock report, utilization 52.9%, SLVT 7.3%).
 
@@ -136,6 +136,8 @@ The record run
 --------------
 
 ``signoff run signoff/lynden_tae_eco2.toml --record`` on the layout of commit 903a7c8's sources wrote the level's row of ``runs/signoff.csv`` (committed alone at 2982417) and gave ``SIGNOFF FAIL lynden_tae-eco2: 29 passed; failed: sdc``. Every other check passed, frozen and the goals among them, with setup +26.4 ps at SS, hold +9.1 ps at FF, power 119.9 mW and DRC clean in the 145 windows drawn.
+
+A partial run of the frozen check and the goals on the same layout (``--only frozen,goals -v``) printed the change's figures: ``cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=50``. Its goals item failed only because a partial run measures none of the record's other figures.
 
 The sdc check failed in shift mode:
 
