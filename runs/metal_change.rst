@@ -146,7 +146,7 @@ The sdc check failed in shift mode:
     fail input_delay/shift: scan_in[0], scan_in[10], scan_in[11] and 13 more: the clock does not
     reach the -reference_pin, so the port is not timed (is case analysis set after at_mean_arrival?)
 
-The shift constraints held the functional inputs at 0 after taking the mean clock arrival, so the reference register, ``u_trigger.next_pointer[236].pointer[1]``, sat behind a clock gate that the held inputs close. The base and ECO levels had drawn a reference that the clock reaches. The case analysis now comes before the mean arrival; a partial sdc run of the new level with the reordered file drew ``u_response.rsp0_old_value[9]``, an ungated register. The shift constraints are an input of every level's shift-mode stages, which all ran again with the reordered file (``10_shift_hold``, ``11_shift_eco``, ``eco_shift``, ``eco2_shift``). Each gave the same database as before, so no later stage ran again, the three layouts are those of the record run (the new level's DEF is byte for byte the one that the record run's frozen check read), and the record row stands.
+The shift constraints held the functional inputs at 0 after taking the mean clock arrival, so the reference register, ``u_trigger.next_pointer[236].pointer[1]``, sat behind a clock gate that the held inputs close. The base and ECO levels had drawn a reference that the clock reaches. The case analysis now comes before the mean arrival. A partial run of the new level with the reordered file (``--only sdc``, the same commands as the committed file without its comments) drew ``u_response.rsp0_old_value[9]``, an ungated register, and passed: ``PASS sdc 22 of 22 items passed``. The shift constraints are an input of every level's shift-mode stages, which all ran again with the reordered file (``10_shift_hold``, ``11_shift_eco``, ``eco_shift``, ``eco2_shift``). Each gave the same database as before, so no later stage ran again, the three layouts are those of the record run (the new level's DEF is byte for byte the one that the record run's frozen check read), and the record row stands.
 
 DRC windows
 -----------
