@@ -270,7 +270,7 @@ A post waits in the trigger manager's skid buffer when:
 
 A post is rejected when the entry count reads 512. An entry freed at edge k can be reused from edge k + 2. If only one bank has a free entry, the post takes it. Otherwise the post avoids the bank that the walker may read next, and failing that takes the bank opposite the last post to the same counter, so successive entries of a list alternate between banks.
 
-With the counter's row in the merge buffer, an exact bound and the walker idle, a released atomic enters lane B's input slots at the sixth edge after its event is accepted at the event port. A row that must first be read from the register file adds two edges. A post to an empty list whose threshold is already met is released about 8 edges after the command is accepted. One list drains at one release per cycle (512 releases in 512 cycles at one event per edge), and releases spread over 256 lists run at 1.0 per cycle.
+With the counter's row in the merge buffer, an exact bound and the walker idle, a released atomic enters lane B's input slots at the sixth edge after its event is accepted at the event port. A row that must first be read from the register file adds two edges. A post to an empty list whose threshold is already met is released about 8 edges after the command is accepted. One list drains at one release per cycle (512 releases in 512 cycles at one event per edge), and releases spread over 256 lists run at 1.0 per cycle when each event makes one head due. Other arrangements run slower, and no rate is given for them.
 
 While the release enable of CONTROL is clear, the walker reads no new rows. A read already issued still releases its due entries.
 
@@ -308,14 +308,14 @@ The ring node meets the limits of the interface (Lynden-TAE interface, section "
 
 Configuration crosses into the core, and status back to the ring node, as held data qualified by a synchronized toggle, in a loop that never stops. The sender loads new held data and inverts its request whenever the synchronized acknowledge equals the request. The receiver takes the held data whenever the synchronized request differs from its acknowledge, which then follows the request. Four rules keep the loop turning across resets:
 
-- The sender's own reset clears its request toggle and leaves the held data in place, so a copy already on its way is still taken whole.
+- The sender's own reset leaves its request toggle and the held data in place, so a copy already on its way is still taken whole, and the acknowledge that comes back after the reset still means that the receiver has taken the copy. Only a power-on reset clears the request (for the configuration sender, every ring reset).
 - The sender reloads held data only when the acknowledge has come back, never during its reset.
 - The acknowledge follows the synchronized request even while the receiver is in reset, and is never reset.
 - The receiver takes the data only while it is out of reset.
 
 A reset of either side alone therefore leaves the toggles equal or unequal, both cases resume the loop, and neither side needs to know how many transfers came before.
 
-During a core reset the status sender stops, so the ring node keeps its last copy, the old generation bit included. The node sees the core reset through a synchronizer and holds STATUS bit 24 at one until a copy from the restarted core arrives with initializing clear. A ring reset returns the copy to its reset value until the next copy arrives.
+During a core reset the status sender stops, so the ring node keeps its last copy, the old generation bit included. The node sees the core reset through a synchronizer and holds STATUS bit 24 at one until a copy from the restarted core arrives with initializing clear. The core stretches the reset by 16 ``core_clk`` edges before it crosses, so that the shortest legal core reset (four edges, 4.7 ns) still spans two ``ring_clk`` edges. A ring reset returns the copy to its reset value until the next copy arrives.
 
 Clocks, resets and modes
 ------------------------

@@ -519,6 +519,7 @@ module lynden_tae
     .ring_out_data          (ring_out_data),
     .clk                    (clk),
     .rst                    (rst),
+    .por                    (por),
     .cfg_release_enable     (cfg_release_enable),
     .cfg_completion_enable  (cfg_completion_enable),
     .cfg_loaded             (cfg_loaded),

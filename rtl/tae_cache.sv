@@ -922,8 +922,9 @@ module tae_cache
 
   // Count a fill read when the host takes it
   // Only the fill state presents a read, so the request's valid and write flags need not be
-  // consulted, and the valid flop drives the port alone.
-  assign fill_request_accept = engine_state == ENGINE_FILL && north_req_ready;
+  // consulted, and the valid flop drives the port alone. The port's valid is low from the edge
+  // at which the reset rises, so a read withdrawn there is not counted as owed.
+  assign fill_request_accept = engine_state == ENGINE_FILL && north_req_ready && !rst;
 
   // Fill path
 

@@ -3,6 +3,7 @@ module tae_crossing #(
   parameter int WIDTH = 1
 ) (
   input  logic             source_clk,
+  input  logic             source_clear,
   input  logic             source_rst,
   input  logic [WIDTH-1:0] source_data,
 
@@ -19,8 +20,10 @@ module tae_crossing #(
   logic [WIDTH-1:0] held;
 
   // Reload and toggle once the target has taken the last copy
-  // During a source reset the held data stays put and only the request is
-  // cleared, so a copy already on its way is still taken whole.
+  // Only the clear input, a power-on reset, returns the request to zero. Any
+  // other source reset leaves request and held data as they are and stops
+  // reloads, because the acknowledge of the last toggle may still be on its
+  // way and the target may be taking the held data.
   tae_sync #(.WIDTH(1)) u_acknowledge_sync (
     .clk (source_clk),
     .d   (acknowledge),
@@ -28,9 +31,9 @@ module tae_crossing #(
   );
 
   always_ff @(posedge source_clk) begin
-    if (source_rst) begin
+    if (source_clear) begin
       request <= 1'b0;
-    end else if (acknowledge_sync == request) begin
+    end else if (!source_rst && acknowledge_sync == request) begin
       request <= ~request;
       held    <= source_data;
     end

@@ -9,6 +9,7 @@ module tae_ring (
 
   input  logic        clk,
   input  logic        rst,
+  input  logic        por,
   output logic        cfg_release_enable,
   output logic        cfg_completion_enable,
   output logic        cfg_loaded,
@@ -169,13 +170,14 @@ module tae_ring (
 
   // Send the configuration to the core
   tae_crossing #(.WIDTH(2)) u_config_crossing (
-    .source_clk  (ring_clk),
-    .source_rst  (ring_rst),
-    .source_data (control),
-    .target_clk  (clk),
-    .target_rst  (rst),
-    .target_load (config_load),
-    .target_data (config_data)
+    .source_clk   (ring_clk),
+    .source_clear (ring_rst),
+    .source_rst   (ring_rst),
+    .source_data  (control),
+    .target_clk   (clk),
+    .target_rst   (rst),
+    .target_load  (config_load),
+    .target_data  (config_data)
   );
 
   always_ff @(posedge clk) begin
@@ -202,13 +204,14 @@ module tae_ring (
   end
 
   tae_crossing #(.WIDTH($bits(status_t))) u_status_crossing (
-    .source_clk  (clk),
-    .source_rst  (rst),
-    .source_data (status_source),
-    .target_clk  (ring_clk),
-    .target_rst  (ring_rst),
-    .target_load (status_load),
-    .target_data (status_data)
+    .source_clk   (clk),
+    .source_clear (por),
+    .source_rst   (rst),
+    .source_data  (status_source),
+    .target_clk   (ring_clk),
+    .target_rst   (ring_rst),
+    .target_load  (status_load),
+    .target_data  (status_data)
   );
 
   always_ff @(posedge ring_clk) begin
@@ -219,12 +222,30 @@ module tae_ring (
     end
   end
 
+  // Stretch the core reset for the ring clock
+  // A legal core reset lasts only four core_clk edges, less than a ring_clk
+  // period, so the flag that crosses stays high for 16 edges more.
+  logic [4:0] reset_stretch;
+  logic       core_reset_flag;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_stretch <= 5'd16;
+    end else if (reset_stretch != '0) begin
+      reset_stretch <= reset_stretch - 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    core_reset_flag <= rst || reset_stretch != '0;
+  end
+
   // Flag a core reset until a copy from the restarted core arrives
   // The status sender stops while the core is in reset, so the copy alone
   // would keep showing the core as running.
   tae_sync #(.WIDTH(1)) u_core_reset_sync (
     .clk (ring_clk),
-    .d   (rst),
+    .d   (core_reset_flag),
     .q   (core_reset_sync)
   );
 

@@ -1695,6 +1695,26 @@ module tae_tb;
     read_back(set_words);
     settle();
 
+    // Reset at each edge around a miss's fill read, with the host ready throughout. A read that the
+    // reset withdraws before the host takes it is owed by nobody, so the next miss must get its read.
+    for (int k = 0; k < 16; k++) begin
+      cold.delete();
+      cold.push_back(word_address(k % 4, 150 + k, 110));
+      cold.push_back(word_address(k % 4, 180 + k, 111));
+      send(random_atomic(cold[0]));
+      wait_cycles(k);
+      core_reset_fall();
+      wait_cycles(6);
+      core_reset_rise();
+      wait_core_running();
+      reads_before = host.reads_accepted;
+      send(random_atomic(cold[1]));
+      wait_cycles(100);
+      if (host.reads_accepted == reads_before)
+        fail($sformatf("no fill read sent for a miss after a core reset %0d edges after an earlier miss", k));
+      settle();
+    end
+
     // Two full core resets with fills held, then a miss to one of the same words and one to another
     // word. No request may leave until the old fills have come back.
     cold.delete();

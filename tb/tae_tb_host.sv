@@ -227,7 +227,7 @@ module tae_tb_host (
     if (stall_left > 0) begin
       stall_left--;
       north_req_ready <= 1'b0;
-    end else if (hold_requests || !core_rst_n) begin
+    end else if (hold_requests) begin
       north_req_ready <= 1'b0;
     end else if ($urandom_range(99) < stall_percent) begin
       stall_left = $urandom_range(stall_max, 1);
