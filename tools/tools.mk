@@ -84,3 +84,9 @@ define run_register_compare
 	        || { echo "eco_compare: the comparison left points undecided"; exit 1; }
 	@python3 $(TOOLS_DIR)/changed_registers.py $(ECO_COMPARE_DIR)/report.json > $@
 endef
+
+# ---- Timed simulation of RTL ----
+# Four-state run with the sources' # delays, on 4 threads. The RTL sets no
+# time unit, so it is given the testbenches' 1ns/1ps. The first argument is
+# the source files, the second the testbench top.
+rtl_simulation = poppy sim --timescale 1ns/1ps --threads 4 $(1) --top $(2)
