@@ -144,3 +144,36 @@ setup-compare:
 	        $(HOLD_DEF) > $(HOLD_DIR)/$$mode.setup.txt; status=$$?; \
 	    cat $(HOLD_DIR)/$$mode.setup.txt; test $$status -eq 0 || exit 1; \
 	done
+
+.PHONY: crossing-sim crossing-sim-selftest
+
+# Takes of the held data crossing against the last change of its held word,
+# with short source resets, and the self-test, which must fail on a copy
+# whose request every source reset clears
+CROSSING_DIR ?= $(REPO_ROOT)/build/crossing
+CROSSING_RTL ?= rtl/tae_crossing.sv
+CROSSING_BENCH := tb/crossing/tae_crossing_tb.sv
+CROSSING_BAD := tests/cases/tae_crossing_request_reset.sv
+CROSSING_SUMMARY := '^crossing: [0-9]+ resets, [0-9]+ takes, closest gap [0-9]+ ps, '
+
+# Run the bench on the crossing in the first argument, logging to the second
+define run_crossing
+	@mkdir -p $(CROSSING_DIR)
+	@{ $(call rtl_simulation,rtl/tae_sync.sv $(1) $(CROSSING_BENCH),tae_crossing_tb); echo "exit status $$?"; } 2>&1 \
+	    | tee $(2) | grep '^crossing: ' || true
+endef
+
+crossing-sim:
+	$(call run_crossing,$(CROSSING_RTL),$(CROSSING_DIR)/crossing.log)
+	@grep -q '^exit status 0$$' $(CROSSING_DIR)/crossing.log \
+	    && grep -Eq $(CROSSING_SUMMARY)'PASS$$' $(CROSSING_DIR)/crossing.log \
+	    || { grep -Eq $(CROSSING_SUMMARY)'FAIL$$' $(CROSSING_DIR)/crossing.log || tail -n 20 $(CROSSING_DIR)/crossing.log; exit 1; }
+
+crossing-sim-selftest:
+	$(call run_crossing,$(CROSSING_BAD),$(CROSSING_DIR)/selftest.log)
+	@! grep -q '^exit status 0$$' $(CROSSING_DIR)/selftest.log \
+	    || { echo "crossing-sim-selftest: FAIL, the bench passed $(CROSSING_BAD)"; exit 1; }
+	@grep -q '^crossing: FAIL: torn take at ' $(CROSSING_DIR)/selftest.log \
+	    && grep -Eq $(CROSSING_SUMMARY)'FAIL$$' $(CROSSING_DIR)/selftest.log \
+	    || { tail -n 20 $(CROSSING_DIR)/selftest.log; echo "crossing-sim-selftest: FAIL, the bench failed without a torn take"; exit 1; }
+	@echo "crossing-sim-selftest: PASS, the copy whose request every source reset clears failed on torn takes"
