@@ -316,7 +316,7 @@ Each clock domain has its own active-low reset, asynchronous to every clock. The
      - ``ring_clk``
      - hold low for at least four ``ring_clk`` edges, with the clock running
 
-At power-up, hold both resets low together, with both clocks running. A core reset during which the ring reset is also low is a power-on reset, so the host must have no reads outstanding on the north port then. After ``core_rst_n`` rises, the core clears its tag and counter memories in 256 edges, and ``cmd_ready``, ``event_ready`` and ``north_fill_ready`` stay low until it is done. The reset pins are timed like the crossings: bounded to 1,176 ps from the pin to the synchronizer, without clock latency and without a hold check. The top constraints carry the same bound.
+At power-up, hold both resets low together, with both clocks running. A core reset that overlaps a ring reset can count as a power-on reset, by the rule in the interface's section "Resets", and the host must then have no reads outstanding on the north port. After ``core_rst_n`` rises, the core clears its tag and counter memories in 256 edges, and ``cmd_ready``, ``event_ready`` and ``north_fill_ready`` stay low until it is done. The reset pins are timed like the crossings: bounded to 1,176 ps from the pin to the synchronizer, without clock latency and without a hold check. The top constraints carry the same bound.
 
 Test
 ----

@@ -299,7 +299,7 @@ A due head is released and executes like a command that was not posted, except t
 
 A post whose list is empty and whose threshold is already reached is released at once. When a release empties a list at the same edge at which a post is appended to it, the posted entry becomes the head and is released once due.
 
-The trigger table holds 512 posts over all counters. A post that arrives when all 512 entries are in use is answered on rsp0 with status 3 and is dropped. It never stops the command port, so commands behind it, including an atomic whose completion would release the full list, still enter.
+The trigger table holds 512 posts over all counters. A post that finds all 512 entries in use when it reaches the trigger table, some edges after the command port takes it, is answered on rsp0 with status 3 and is dropped. An entry that a release frees in those edges can take it. It never stops the command port, so commands behind it, including an atomic whose completion would release the full list, still enter.
 
 Atomics to one word
 -------------------
@@ -418,7 +418,7 @@ Other register numbers read as zero and ignore writes. STATUS to ERRORS are copi
 Resets
 ------
 
-Each clock domain has its own active-low reset. The block samples each reset pin through a two-flop synchronizer, so a domain enters and leaves reset two or three of its clock edges after its pin changes. Its clock must run while the pin is low. A port never accepts a transfer while the logic behind it is in reset. Hold a reset low for at least four edges of its clock.
+Each clock domain has its own active-low reset. The block samples each reset pin through a two-flop synchronizer, so a domain enters and leaves reset two or three of its clock edges after its pin changes. Its clock must run while the pin is low. ``ring_clk`` may stop while ``core_rst_n`` is high, and the core keeps its last configuration. It must run while the core leaves a reset, because the core takes a copy of the configuration before ``cmd_ready`` rises. A port never accepts a transfer while the logic behind it is in reset. Hold a reset low for at least four edges of its clock.
 
 A core reset clears every core register: the cache, the scoreboard, the trigger table, the counters and the status counts. Words that the cache held modified are lost, and writebacks not yet accepted by the host are withdrawn (``north_req_valid`` falls). After the pin rises, the core clears its tag and counter memories in 256 edges and takes a full copy of the configuration from the ring node. Until both are done, ``cmd_ready``, ``event_ready`` and ``north_fill_ready`` stay low and STATUS bit 24 reads one. Then the core drops every fill of a request made before the reset, as `North port`_ says, and continues. Each core reset inverts the reset generation (STATUS bit 25). The ring node and its registers are not affected.
 
@@ -426,7 +426,7 @@ A ring reset returns the ring node and CONTROL and SCRATCH to their reset values
 
 Configuration and status never depend on how many transfers came before a reset, because the ring node sends the whole configuration to the core continually, and the core sends its status back the same way.
 
-At power-up, hold both resets low together, with both clocks running. A core reset during which the ring reset is also low counts as a power-on reset: it also clears the block's count of outstanding fills, so the host must have no reads outstanding then.
+At power-up, hold both resets low together, with both clocks running. A core reset counts as a power-on reset if ``ring_rst_n`` is low at a ``core_clk`` edge at which ``core_rst_n`` is also low. An overlap shorter than one ``core_clk`` period may or may not count. A power-on reset also clears the block's count of outstanding fills, so the host must have no reads outstanding then.
 
 Test modes
 ----------
