@@ -28,6 +28,7 @@ help:
 	@echo "make handoff     hand-off views of the signed-off layout"
 	@echo "make checks      own checks of the routed design"
 	@echo "make model       Murphi models (outside CI)"
+	@echo "make crossing-sim  status crossing takes under short source resets"
 	@echo "make eco-bench-quick  design and bench checks on the patched ECO sources"
 	@echo "make eco-layout  the ECO database from the signed-off layout, in build/eco/flow"
 	@echo "make eco-equivalence  ECO netlist against the patched RTL"
@@ -72,6 +73,8 @@ ci:
 ci-function:
 	@$(call ci_step,bench,BENCH_JOBS=$(CI_BENCH_JOBS))
 	@$(call ci_step,model-selftest)
+	@$(call ci_step,crossing-sim)
+	@$(call ci_step,crossing-sim-selftest)
 
 ci-layout:
 	@$(call ci_step,check-floorplan-selftest)
@@ -90,6 +93,8 @@ ci-placed:
 	@$(call ci_step,check-scan-order)
 	@$(call ci_step,eco-bench-quick,ECO_BENCH_JOBS=4)
 	@$(call ci_step,eco-model-selftest)
+	@$(call ci_step,eco2-bench-quick,ECO2_BENCH_JOBS=4)
+	@$(call ci_step,eco2-model-selftest)
 	@$(call ci_step,ci-levels-early)
 
 # Early checks of the two change levels on their synthesized netlists, side
