@@ -110,10 +110,9 @@ modes = ["func"]
 reason = "the ring reset pin is asynchronous; it enters the ring domain through a synchronizer, and the core through another, which tells a power-on reset apart"
 
 [[crossing]]
-scheme = "reset"
-from = ["u_reset.core_rst_q"]
-modes = ["func"]
-reason = "the registered core reset is seen by the ring node through a two-flop synchronizer, which holds the initializing status bit"
+scheme = "synchroniser"
+from = ["u_ring.core_reset_flag"]
+reason = "the core reset, stretched by 16 core_clk edges in a core-domain flop so that the shortest legal reset spans two ring_clk edges, is seen by the ring node through a two-flop synchronizer, which holds the initializing status bit"
 
 [[crossing]]
 scheme = "synchroniser"
