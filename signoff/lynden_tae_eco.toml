@@ -20,11 +20,9 @@ gds = "$eco/flow/lynden_tae.gds"
 start = "$start/12_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # except: written by eco/frozen_except.py from the ECO's removed cells; do not edit by hand
-except = ["_135113_", "_135103_", "_135112_", "_112515_", "_112296_", "_135111_", "_135110_", "_135109_",
-          "_134909_", "_134908_", "_135108_", "_135107_", "load_slew13818", "rebuffer1488",
-          "rebuffer1489", "_135106_", "_135105_", "_134907_", "rebuffer2626", "rebuffer9560",
-          "load_slew13830", "rebuffer2625", "_124059_", "_122022_", "_118639_", "rebuffer1686",
-          "load_slew13817", "_109268_", "_109267_"]
+except = ["_140178_", "_140177_", "_140176_", "_140170_", "_140169_", "_128258_", "_128255_", "_128254_",
+          "rebuffer2436", "_140168_", "rebuffer2435", "_128233_", "_128232_", "_122425_", "rebuffer1547",
+          "_122424_", "_122168_", "load_slew13525", "rebuffer1546", "_122167_"]
 reason = "the ingress decode of opcode 10 is rebuilt from the patched netlist, and these gates of the frozen decode and their buffers were left without loads and swept"
 
 # Bounds of the change, derived in the specification's ECO plan
