@@ -1,13 +1,13 @@
 name,figure,value
 lynden_tae,bench_atomics_per_cycle,2
 lynden_tae,bench_atomics_per_cycle_distinct_completions,1.335
-lynden_tae,bench_atomics_per_cycle_random_banks,1.577
+lynden_tae,bench_atomics_per_cycle_random_banks,1.633
 lynden_tae,bench_chain_interval_cycles,2
 lynden_tae,bench_completions_per_cycle,1.335
 lynden_tae,bench_hit_latency_cycles,8
-lynden_tae,bench_power_from_ns,5897.05
-lynden_tae,bench_power_to_ns,6367.45
-lynden_tae,cell_area_um2,19936.4
+lynden_tae,bench_power_from_ns,5917.04
+lynden_tae,bench_power_to_ns,6387.44
+lynden_tae,cell_area_um2,19574
 lynden_tae,core_area_um2,70627.3
 lynden_tae,die_area_um2,71850.8
 lynden_tae,excepted_endpoints,946
@@ -15,11 +15,11 @@ lynden_tae,exceptions,22
 lynden_tae,hold_slack_ns,0.009058
 lynden_tae,max_delays_ns,11.176
 lynden_tae,period_ns,1.176
-lynden_tae,power_mw,119.88
+lynden_tae,power_mw,119.378
 lynden_tae,setup_slack_ns,0.02654
-lynden_tae,synth_cells,101772
+lynden_tae,synth_cells,101359
 lynden_tae,timed_endpoints,114980
-lynden_tae,wire_length_um,1.25233e+06
+lynden_tae,wire_length_um,1.21721e+06
 lynden_tae-eco,bench_atomics_per_cycle,2
 lynden_tae-eco,bench_atomics_per_cycle_distinct_completions,1.335
 lynden_tae-eco,bench_atomics_per_cycle_random_banks,1.577
