@@ -592,12 +592,12 @@ The ECO's synthesized netlist and the resynthesized twice-patched RTL, compared 
      - ``u_ring``
      - register 0 reads 1 in bit 0
 
-The patch is derived on the ECO's routed netlist. In each lane the result select is reached from the opcode and the CAS equality through a few control nets, and the patch rewires only those. For opcode 11 it gives each control net the value that it has for opcode 9 with the opposite outcome of the compare, so the 64 per-bit selects need no change. A simulation of both lanes' selects over random and near-equal words confirmed, before any layout run, that only four control pins in lane A and five in lane B differ between the two cases.
+The patch is derived on the ECO's routed netlist. In each lane the result select is reached from the opcode and the CAS equality through four control nets, and the patch rewires only their loads in the select. For opcode 11 it gives each control pin the value that it has for opcode 9 with the opposite outcome of the compare, so the 64 per-bit selects need no change. A bit-parallel simulation of both lanes' ``new_value`` cones over random and near-equal words for all 16 opcodes locates the control pins whose value differs between the two cases (five pins in lane A, six in lane B), and shows the patched cones giving the new function on every bit.
 
 Reused nets
 ~~~~~~~~~~~
 
-``make eco2-net-proofs`` proves each net that the patch reads or cuts equal to the RTL signal below, from the lane's execute stage (``opcode``, ``compare``) and ``old_value``, the command port or the ring node, and ``make eco2-net-proofs-selftest`` shows each proof failing against the signal's complement.
+``make eco2-net-proofs`` proves each net that the patch reads or cuts equal to the RTL signal below, from the lane's execute stage (``opcode``, ``compare``) and ``old_value``, the command port or the ring node, and ``make eco2-net-proofs-selftest`` shows each proof failing against the signal's complement. In the table, ``eq`` stands for ``old_value == compare`` and ``take`` for ``(opcode == 8) | (opcode == 9 & eq)``.
 
 .. list-table::
    :header-rows: 1
@@ -605,48 +605,46 @@ Reused nets
    * - nets
      - unit
      - RTL signal
-   * - ``_005146_``, ``_005147_``, ``_005149_``; ``_031649_``, ``_030574_``
+   * - ``_005146_``, ``_005147_``, ``_005149_``; ``_039837_``, ``_039836_``
      - lane A
      - ``~opcode[0]``, ``~opcode[1]``, ``~opcode[3]``; ``opcode[2]``, ``opcode[1]``
-   * - ``_004924_``, ``_004925_``, ``_004927_``; ``_031640_``, ``_031639_``
+   * - ``net2080``, ``_004925_``, ``net2082``, ``_004927_``; ``net2085``, ``_039513_``
      - lane B
-     - ``~opcode[0]``, ``~opcode[1]``, ``~opcode[3]``; ``opcode[2]``, ``opcode[1]``
-   * - ``_066621_`` (lane A), ``_081449_`` (lane B)
+     - ``~opcode[0]``, ``~opcode[1]`` (two nets), ``~opcode[3]``; ``opcode[2]``, ``opcode[1]``
+   * - ``_068862_`` (lane A), ``_075207_`` (lane B)
      - lanes
-     - ``(old_value != compare) & opcode[0] & opcode[3]``
-   * - ``_066620_`` (lane A); ``_066619_`` (lane A), ``_076971_`` (lane B)
+     - ``~opcode[0] | eq``
+   * - ``_075568_``, ``_075569_`` (lane A); ``_080799_``, ``_080800_`` (lane B)
      - lanes
-     - ``take = (opcode == 8) | (opcode == 9 & old_value == compare)``; ``~take``
-   * - ``_031507_``
-     - lane A
-     - ``~opcode[0] | opcode[1]``
-   * - ``_048769_``
+     - ``take``, ``~take``
+   * - ``_080825_``
      - lane B
-     - ``opcode[0] & ~opcode[1]``
-   * - ``eco_net_1``; ``net12677``
+     - ``opcode[2] | opcode[3] & opcode[0] & ~eq``
+   * - ``eco_net_1``; ``net20811``
      - ingress
      - ``cmd_data[3] & (cmd_data[2] | cmd_data[1] & cmd_data[0])``; ``cmd_data[0]``
-   * - ``_059197_``; ``_059167_``
+   * - ``_051013_``; ``_050989_``
      - ring
      - ``ring_in_data != 0``; ``~(ring_in_data == 1 & control[0] | ring_in_data == 3 & status_copy[104] | ring_in_data == 4 & status_copy[64])``
 
 The patch
 ~~~~~~~~~
 
-``eco2/metal_patch.txt`` holds the patch as gates by role, and ``flow/eco2_spares.py`` maps each gate onto the nearest free spare of its role to the drivers of its inputs and the loads of its output.
+``eco2/metal_patch.txt`` holds the patch as gates by role, and ``flow/eco2_spares.py`` maps each gate onto the nearest free spare of its role to the drivers of its inputs and the loads of its output. In the list below, ``is11`` stands for ``opcode == 11``.
 
-- Decode in each lane: ``is11 = (opcode == 11)`` from two NOR2 gates, a NAND2 and an inverter on the opcode register's outputs.
-- Lane A: the take-operand pin gets ``take | is11 & ne`` (two NAND2 gates on ``~take``), the keep-old pin gets ``_066621_ ^ is11`` (XOR2), three pins of ``opcode[1]`` get ``opcode[1] & ~is11`` (NOR2), and two pins of ``~opcode[0] | opcode[1]`` get that net ``& ~is11`` (AO22 with a tied pair).
-- Lane B: the same in its own decode, on five pins: keep-old (XOR2), ``opcode[1]`` (NOR2), ``opcode[0] & ~opcode[1] | is11`` (AO22), ``~opcode[1] | is11`` (NAND2), and ``~take & ~(is11 & ne)`` (NAND2 and AO22 with a tied pair).
+- Decode in each lane: ``is11`` from two NOR2 gates, a NAND2 and an inverter on the opcode register's outputs. Lane B's decode reads ``~opcode[0]`` after the two inverters that follow the register (``net2080``), because one more load on the register's own output net takes its slew at SS to 322 ps, over the library's limit of 320 ps.
+- Pins of ``opcode[1]`` get ``opcode[1] & ~is11`` (NOR2), and pins of ``~opcode[1]`` get ``~opcode[1] | is11`` (NAND2). That is two and one pins in lane A, one and two in lane B.
+- The take-operand pin of each lane (``~take``) gets ``~(take | is11 & ~eq)``. A NOR2 of ``~is11`` and ``~opcode[0] | eq`` gives ``is11 & ~eq``, and a second NOR2 joins it with ``take``.
+- Lane A's pin of ``~opcode[0] | eq`` and lane B's two pins of ``_080825_`` get that net XOR ``is11`` (XOR2), which reverses the compare's outcome for opcode 11.
 - Ingress: the reserved-opcode gate ``eco_2`` (AO32) computes ``cmd_data[3] & cmd_data[1] & cmd_data[0] | cmd_data[3] & cmd_data[2]``. Its pin A2 (``cmd_data[0]``) is tied to the nearest cluster's low net, which leaves ``cmd_data[3] & cmd_data[2]``, so only opcodes 12 to 15 are reserved. No gate is needed.
-- Ring: pin A1 of the read-data gate of bit 0 takes ``_059167_ & (ring_in_data != 0)`` (AO22 with a tied pair), so register 0 reads 1 there.
+- Ring: pin A1 of the read-data gate of bit 0 (``_123940_``, AO21) takes ``_050989_ & (ring_in_data != 0)`` (AO22 with a tied pair), so register 0 reads 1 there.
 
 A per-bit select on the 64 result bits of each lane would need 128 selects and drivers for two 64-load control nets, more than the stock of any group. The patch sits only on nets that the opcode and the CAS equality alone feed.
 
 Spares used
 ~~~~~~~~~~~
 
-The lanes' result selects and their control lie at the east end of the lane region, beside the response unit, 33 um (lane A) and 65 um (lane B) from the centroids of the lane registers around which the ``lane_a`` and ``lane_b`` groups stand. The nearest spares are therefore those of the ``response`` and ``spread`` groups and the east edge of ``lane_a``. The spare census holds the used spares to this table, by group and role, and fails on any other use.
+The two lanes' result selects lie side by side. Lane A's moved pins lie 23 um from the centroid of the ``lane_a`` group, and lane B's 42 um from that of ``lane_b`` but 14 um from that of ``lane_a``. The nearest spares of both lanes are therefore in the ``lane_a`` group. Lane B's NOR2 on ``~opcode[0] | eq`` takes a ``lane_b`` spare between that net's driver and the select, lane A's NOR2 on ``opcode[3]`` and ``opcode[1]`` a ``spread`` spare, and the ring's AO22 and the ingress tie ``spread`` spares beside the ring node and the ingress. The spare census holds the used spares to this table, by group and role, and fails on any other use.
 
 .. list-table:: Planned spare use
    :header-rows: 1
@@ -654,55 +652,37 @@ The lanes' result selects and their control lie at the east end of the lane regi
    * - group
      - role
      - gates
-   * - response
+   * - lane_a
      - nor2
-     - 3
-   * - response
+     - 8
+   * - lane_a
      - nand2
-     - 3
-   * - response
+     - 4
+   * - lane_a
      - inv
-     - 1
-   * - response
+     - 2
+   * - lane_a
      - xor2
-     - 1
-   * - response
-     - ao22
+     - 2
+   * - lane_b
+     - nor2
      - 1
    * - spread
      - nor2
-     - 2
-   * - spread
-     - nand2
-     - 1
-   * - spread
-     - inv
-     - 1
-   * - spread
-     - xor2
      - 1
    * - spread
      - ao22
-     - 2
-   * - lane_a
-     - nor2
      - 1
-   * - lane_a
-     - nand2
-     - 2
-   * - lane_a
-     - ao22
-     - 1
-   * - scoreboard
+   * - spread
      - tie
      - 1
 
-That is 20 gates and one tie cell, within every group's stock (eight of each role in ``response``, 32 in ``spread``, 24 in ``lane_a``). No buffer or inverter beyond the two decode inverters is used, so all 110 BUFx2 and 108 INVx2 spares stay for hold or drive repairs. A tie pair on an AO22 takes the low net of the gate's own cluster.
+That is 19 gates and one tie cell, within every group's stock (24 of each role in ``lane_a`` and ``lane_b``, 32 in ``spread``). No buffer or inverter beyond the two decode inverters is used, so all 110 BUFx2 and 108 INVx2 spares stay for hold or drive repairs. A tie pair on an AO22 takes the low net of the gate's own cluster.
 
 Timing at the patch points
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every spare is an LVT gate at x1 or x2, and a swap to SLVT would change the base layers, so the patch must fit the slack that the control nets have. The opcode register's outputs are early, so only the pins on the compare's path matter. The table gives the flow's setup slack at SS through each such pin on the ECO layout, and on a trial of the change's layout stage at the same commit, with the spare that drives the pin, its delay and the length of its output wire. The trial replaced a first mapping in which an AO22 after the inverter of ``~take`` left lane A's pin at 22.0 ps and lane B's at 34.7 ps.
+Every spare is an LVT gate at x1 or x2, and a swap to SLVT would change the base layers, so the patch must fit the slack that the control nets have. The opcode register's outputs are early, so only the pins on the compare's path matter. The table gives the flow's setup slack at SS through each such pin on the ECO layout and on the change's layout built from the patch of commit d90b591, as the stages of ``make eco2-layout`` report them before the edits and after the final timing, with the spare that drives the pin, its delay on that path and the length of its output wire.
 
 .. list-table::
    :header-rows: 1
@@ -710,45 +690,45 @@ Every spare is an LVT gate at x1 or x2, and a swap to SLVT would change the base
    * - pin
      - function
      - ECO layout
-     - predicted
+     - change
      - spare, delay, wire
-   * - ``_154879_/B`` (lane A)
-     - take operand
-     - 143.8 ps
-     - 42.5 ps
-     - NAND2x1 ``spare_response_04_nand2``, 63.2 ps, 24.4 um
-   * - ``_154874_/C2`` (lane A)
-     - keep old
-     - 189.8 ps
-     - 114.0 ps
-     - XOR2x1 ``spare_response_05_xor2``, 39.2 ps, 24.1 um
-   * - ``_165818_/C1`` (lane B)
+   * - ``remap15391/B`` (lane A)
      - not take operand
-     - 186.2 ps
-     - 49.2 ps
-     - AO22x1 ``spare_lane_a_16_ao22``, 61.3 ps, 22.0 um
-   * - ``_165053_/C2`` (lane B)
-     - keep old
-     - 178.3 ps
-     - 85.8 ps
-     - XOR2x1 ``spare_spread_22_xor2``, 43.9 ps, 10.9 um
+     - 200.0 ps
+     - 59.3 ps
+     - NOR2x1 ``spare_lane_a_06_nor2``, 64.3 ps, 27.0 um
+   * - ``remap15342/A2`` (lane A)
+     - reversed compare
+     - 274.1 ps
+     - 202.7 ps
+     - XOR2x1 ``spare_lane_a_22_xor2``, 52.0 ps, 16.9 um
+   * - ``_158355_/C1`` (lane B)
+     - not take operand
+     - 178.7 ps
+     - 88.1 ps
+     - NOR2x1 ``spare_lane_a_04_nor2``, 44.8 ps, 15.1 um
+   * - ``_158374_/A2``, ``_158377_/A2`` (lane B)
+     - reversed compare
+     - 229.0 ps, 229.9 ps
+     - 157.2 ps, 156.5 ps
+     - XOR2x1 ``spare_lane_a_16_xor2``, 41.9 ps, 8.6 um
    * - ``eco_2/Y`` (ingress)
      - reserved opcode
-     - 23.8 ps
-     - 23.8 ps
-     - none: one pin tied low
-   * - ``_132511_/A1`` (ring)
+     - 85.4 ps
+     - 123.7 ps
+     - none: the late pin A2 is tied low
+   * - ``_123940_/A1`` (ring)
      - ID bit 0
-     - 5,310 ps
-     - 5,271 ps
-     - AO22x1 ``spare_spread_03_ao22``, 37.1 ps, 5.5 um
+     - 5,414.5 ps
+     - 5,353.5 ps
+     - AO22x1 ``spare_spread_01_ao22``, 47.5 ps, 16.9 um
 
-The other patch pins keep over 260 ps. Every path through the patch meets the setup margin of 10 ps and the hold margin of 8 ps at FF in both modes on the trial, and the layout stage stops if one does not.
+The other moved pins keep over 150 ps. Hold at FF through every patch pin is 110.9 ps or more in the functional mode, except the ring's 79.3 ps and the ingress gate's 22.2 ps, and the shift mode meets the margins at every pin that it times. Every path through the patch meets the setup margin of 10 ps and the hold margin of 8 ps, and the layout stage stops if one does not. The lanes' worst paths into ``new_value``, the adders, read +22.7 ps (lane A) and +54.3 ps (lane B) against +25.6 and +54.4 ps on the ECO layout. Lane A's adder ends pass through the select gate whose pin B the patch drives (``remap15391``), which reads 2.7 ps slower with the spare on that pin.
 
 Go or no-go
 ~~~~~~~~~~~
 
-The change goes ahead in the metal layers only if the patch sits on nets that the opcode and the CAS equality alone feed, and if every predicted slack stands above the amount by which the flow reads setup better than sign-off. That amount was measured as release 1.1 measured hold: ``make setup-compare`` times the ECO layout on its extracted wires at SS with one corner loaded, and compares every endpoint with a sign-off slack run of the same layout (``signoff run signoff/lynden_tae_eco.toml --only slack``) in functional mode.
+The change goes ahead in the metal layers only if the patch sits on nets that the opcode and the CAS equality alone feed, and if every predicted slack stands above the amount by which the flow reads setup better than sign-off. The predicted slack at a pin is the flow's figure on the change's layout, in the table above. The amount is an earlier measurement: ``make setup-compare`` timed the ECO layout of commit 6152d01's sources on its extracted wires at SS with one corner loaded, and compared every endpoint with a sign-off slack run of the same layout (``signoff run signoff/lynden_tae_eco.toml --only slack``) in functional mode (runs, record "Release 1.2", section "Go figures"). The present ECO layout has not been compared again.
 
 .. list-table::
    :header-rows: 1
@@ -774,7 +754,7 @@ The change goes ahead in the metal layers only if the patch sits on nets that th
      - not computed
      - 7.0 ps (a macro input)
 
-A negative figure means that the flow reads setup worse than sign-off. The flow is pessimistic at most ends and reads at most 7.0 ps better at any end. The smallest predicted slack on the patch is 23.8 ps at the ingress, which the tie does not change, and 42.5 ps on a lane, both above 7.0 ps. The change is therefore a go in the metal layers alone.
+A negative figure means that the flow reads setup worse than sign-off. The flow is pessimistic at most ends and reads at most 7.0 ps better at any end. The smallest predicted slack on the patch is 59.3 ps, at lane A's take-operand pin, so the sign-off slack there is expected at 52.3 ps or more. The ingress gate reads 123.7 ps. The change is therefore a go in the metal layers alone.
 
 Layout
 ~~~~~~
@@ -786,20 +766,23 @@ Layout
 Figures of the change
 ~~~~~~~~~~~~~~~~~~~~~
 
-The sign-off configuration bounds the change's figures, derived from the patch before the build:
+The sign-off configuration bounds the change's figures, derived from the patch before the build. The measured column is that of a partial sign-off run of the change's layout, built from the patch of commit d90b591 (``signoff run signoff/lynden_tae_eco2.toml --only frozen,goals,structure,crossings``), in which the frozen check found the ports, pins, pin order, outline, base layers and clock tree unchanged.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - bounds
+     - measured
      - derivation
    * - ``cells_added``, ``cells_removed``, ``cells_resized``, ``cells_moved``
      - 0
+     - 0 each
      - a change in the metal layers alone
    * - ``nets_rerouted``
-     - 47 to 61
-     - The 20 gates' outputs are new nets, and 20 existing nets gain or lose a pin: 17 that the gates read, two whose loads move away entirely (``_066620_``, ``_030574_``) and the tied pin's net. Each cluster whose gate takes an input, and the tie's cluster, changes its low net. The six NOR2 gates lie in six clusters, so there are at least seven such nets, and at most one for each gate and the tie, 21. Any more means the router moved a held net.
+     - 51 to 60
+     - 53
+     - The 19 gates' outputs are new nets, and 21 existing nets gain or lose a pin: 17 that the gates read, three that lose loads and that no gate reads (``_075569_`` and ``_080800_``, whose loads all move, and ``net2082``) and the tied pin's net. Each cluster whose gate takes an input, and the tie's cluster, changes its low net. A cluster holds one NOR2, so the ten NOR2 gates lie in ten clusters, and the tie takes a cluster beside the ingress that holds none of the gates, so there are at least 11 such nets, and at most one for each gate and the tie, 20. Any more means the router moved a held net.
 
 Model checking
 --------------
