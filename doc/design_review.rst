@@ -193,14 +193,14 @@ The plan for release 1.2 was reviewed against the ECO layout's figures of releas
      - fix or reason for none
      - covered by
    * - G1
-     - On the ECO layout the lanes' loop reads +26.2 ps (lane A) and +13.8 ps (lane B) in the flow at SS. Every spare is an LVT gate at x1 or x2, and a swap to SLVT changes the base layers, so one spare and its wire on a shared select net, which also carries the less-than comparators, takes the loop negative with no fallback.
+     - On the ECO layout the lanes' loop reads +25.6 ps (lane A) and +54.4 ps (lane B) in the flow at SS. Every spare is an LVT gate at x1 or x2, and a swap to SLVT changes the base layers, so one spare and its wire on a shared select net, which also carries the less-than comparators, takes the loop negative with no fallback.
      - high
      - The patch is derived on the ECO netlist before the build and sits only on nets that the opcode and the CAS equality alone feed, with a predicted slack above the flow's measured setup difference to sign-off (7.0 ps at most); otherwise the change would have been made in the base layers.
-     - Go figures in the specification (``make setup-compare``, smallest predicted slack 23.8 ps); sign-off setup at SS on the new level
+     - Go figures in the specification (``make setup-compare``, smallest predicted slack 59.3 ps); sign-off setup at SS on the new level
    * - G2
      - A lane group holds 24 gates of each role at x2 at most. A patch shaped like the 1.0 change, a last select on every result bit, needs 64 selects and drivers for two 64-load control nets a lane, which no group holds by role.
      - high
-     - The specification names each reused net with the RTL signal that it is proved equal to, and gives the 20 gates by role and group within each group's stock; no buffer is used, so all 110 stay for repairs.
+     - The specification names each reused net with the RTL signal that it is proved equal to, and gives the 19 gates by role and group within each group's stock; no buffer is used, so all 110 stay for repairs.
      - ``make eco2-net-proofs`` and its self-test; ``make eco2-spare-census`` against the planned use
    * - G3
      - A loop of DRC runs with further seeds has no bound and no verdict: each run reads 145 of 722 windows and takes over 70 minutes, and no single verdict covers the union of draws.
