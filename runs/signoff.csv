@@ -43,13 +43,13 @@ lynden_tae-eco,timed_endpoints,114980
 lynden_tae-eco,wire_length_um,1.22038e+06
 lynden_tae-eco2,bench_atomics_per_cycle,2
 lynden_tae-eco2,bench_atomics_per_cycle_distinct_completions,1.335
-lynden_tae-eco2,bench_atomics_per_cycle_random_banks,1.577
+lynden_tae-eco2,bench_atomics_per_cycle_random_banks,1.633
 lynden_tae-eco2,bench_chain_interval_cycles,2
 lynden_tae-eco2,bench_completions_per_cycle,1.335
 lynden_tae-eco2,bench_hit_latency_cycles,8
-lynden_tae-eco2,bench_power_from_ns,5897.05
-lynden_tae-eco2,bench_power_to_ns,6367.45
-lynden_tae-eco2,cell_area_um2,19972.7
+lynden_tae-eco2,bench_power_from_ns,5917.04
+lynden_tae-eco2,bench_power_to_ns,6387.44
+lynden_tae-eco2,cell_area_um2,19607.7
 lynden_tae-eco2,core_area_um2,70627.3
 lynden_tae-eco2,die_area_um2,71850.8
 lynden_tae-eco2,excepted_endpoints,946
@@ -57,8 +57,8 @@ lynden_tae-eco2,exceptions,22
 lynden_tae-eco2,hold_slack_ns,0.009058
 lynden_tae-eco2,max_delays_ns,11.176
 lynden_tae-eco2,period_ns,1.176
-lynden_tae-eco2,power_mw,119.94
+lynden_tae-eco2,power_mw,119.43
 lynden_tae-eco2,setup_slack_ns,0.026406
-lynden_tae-eco2,synth_cells,100938
+lynden_tae-eco2,synth_cells,101556
 lynden_tae-eco2,timed_endpoints,115106
-lynden_tae-eco2,wire_length_um,1.25658e+06
+lynden_tae-eco2,wire_length_um,1.22084e+06
