@@ -353,7 +353,7 @@ These figures come from the ECO's build in a fresh clone at commit 20c761c and f
 Opcode 11 database
 ------------------
 
-The third database, ``lynden_tae-eco2``, adds compare-and-swap-if-not-equal (opcode 11) and reads 0x7AE0_0101 from the ID register. It is the ECO database with 20 spare gates and one spare tie cell wired into the logic and 50 nets routed again, and no cell added, removed, resized or moved, as the Lynden-TAE specification describes in its section "Opcode 11 in the metal layers". Only the metal and via layers M1 to M7 and V1 to V6 differ from the ECO database's GDS (``make eco2-mask-list``). Its views are built by ``make eco2-handoff``, into ``build/eco2/handoff/``, and everything said of the ECO database holds for them with these differences:
+The third database, ``lynden_tae-eco2``, adds compare-and-swap-if-not-equal (opcode 11) and reads 0x7AE0_0101 from the ID register. It is the ECO database with 19 spare gates and one spare tie cell wired into the logic and 53 nets routed again, and no cell added, removed, resized or moved, as the Lynden-TAE specification describes in its section "Opcode 11 in the metal layers". Only the metal and via layers M1 to M7 and V1 to V6 differ from the ECO database's GDS (``make eco2-mask-list``). Its views are built by ``make eco2-handoff``, into ``build/eco2/handoff/``, and everything said of the ECO database holds for them with these differences:
 
 - The pin table and the top constraints built from it are equal to the committed ones, so the top needs no change.
 - The core clock's insertion delay at the registers is 251.4 to 297.4 ps at SS, and the port registers lie within -15.5 and +15.6 ps of their mean arrival, by ``make eco2-checks``, as on the ECO database of release 1.1.

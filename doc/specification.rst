@@ -682,7 +682,7 @@ That is 19 gates and one tie cell, within every group's stock (24 of each role i
 Timing at the patch points
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every spare is an LVT gate at x1 or x2, and a swap to SLVT would change the base layers, so the patch must fit the slack that the control nets have. The opcode register's outputs are early, so only the pins on the compare's path matter. The table gives the flow's setup slack at SS through each such pin on the ECO layout and on the change's layout built from the patch of commit d90b591, as the stages of ``make eco2-layout`` report them before the edits and after the final timing, with the spare that drives the pin, its delay on that path and the length of its output wire.
+Every spare is an LVT gate at x1 or x2, and a swap to SLVT would change the base layers, so the patch must fit the slack that the control nets have. The opcode register's outputs are early, so only the pins on the compare's path matter. The table gives the flow's setup slack at SS through each such pin on the ECO layout and on the change's layout built from the patch of commit 3ac6b48, as the stages of ``make eco2-layout`` report them before the edits and after the final timing, with the spare that drives the pin, its delay on that path and the length of its output wire.
 
 .. list-table::
    :header-rows: 1
@@ -766,7 +766,7 @@ Layout
 Figures of the change
 ~~~~~~~~~~~~~~~~~~~~~
 
-The sign-off configuration bounds the change's figures, derived from the patch before the build. The measured column is that of a partial sign-off run of the change's layout, built from the patch of commit d90b591 (``signoff run signoff/lynden_tae_eco2.toml --only frozen,goals,structure,crossings``), in which the frozen check found the ports, pins, pin order, outline, base layers and clock tree unchanged.
+The sign-off configuration bounds the change's figures, derived from the patch before the build. The measured column is that of a partial sign-off run of the change's layout, built from the patch of commit 3ac6b48 (``signoff run signoff/lynden_tae_eco2.toml --only frozen,goals,structure,crossings``), in which the frozen check found the ports, pins, pin order, outline, base layers and clock tree unchanged.
 
 .. list-table::
    :header-rows: 1
