@@ -114,10 +114,11 @@ early-eco2:
 
 # Every level: the signed-off layout, its ECO and the opcode 11 change,
 # each to GDS with its hand-off views, own checks and a whole sign-off run.
-# The runs follow each other, and four cores each keep a run within the
-# machine's memory.
+# The runs follow each other. SIGNOFF_JOBS sets the checks run side by
+# side; the block's run held about 10 GB of memory with four.
 # SIGNOFF_FLAGS= gives plain runs instead of the release bars.
 SIGNOFF_FLAGS ?= --release
+SIGNOFF_JOBS ?= 4
 SIGNOFF_ECO_CONFIG := signoff/lynden_tae_eco.toml
 
 .PHONY: signoff-block signoff-eco signoff-eco2
@@ -128,12 +129,12 @@ signoff: signoff-block signoff-eco signoff-eco2
 signoff-block: gds
 	$(MAKE) --no-print-directory handoff handoff-view-check handoff-compare
 	$(MAKE) --no-print-directory checks
-	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/lynden_tae
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/lynden_tae
 
 signoff-eco: gds
 	$(MAKE) --no-print-directory eco-source
 	$(MAKE) --no-print-directory eco-layout eco-equivalence eco-handoff eco-checks
-	signoff run $(SIGNOFF_ECO_CONFIG) -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/lynden_tae-eco
+	signoff run $(SIGNOFF_ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/lynden_tae-eco
 
 # The opcode 11 level starts from the ECO's routed layout, so the ECO is
 # built first
@@ -141,4 +142,4 @@ signoff-eco2: gds
 	$(MAKE) --no-print-directory eco2-source
 	$(MAKE) --no-print-directory eco-layout
 	$(MAKE) --no-print-directory eco2-layout eco2-equivalence eco2-handoff eco2-net-proofs eco2-checks
-	signoff run $(ECO2_CONFIG) -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/lynden_tae-eco2
+	signoff run $(ECO2_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/lynden_tae-eco2
