@@ -149,11 +149,13 @@ setup-compare:
 
 # Takes of the held data crossing against the last change of its held word,
 # with short source resets, and the self-test, which must fail on a copy
-# whose request every source reset clears
+# whose request every source reset clears and on one that reloads its held
+# data at every edge
 CROSSING_DIR ?= $(REPO_ROOT)/build/crossing
 CROSSING_RTL ?= rtl/tae_crossing.sv
 CROSSING_BENCH := tb/crossing/tae_crossing_tb.sv
-CROSSING_BAD := tests/cases/tae_crossing_request_reset.sv
+CROSSING_BAD_REQUEST := tests/cases/tae_crossing_request_reset.sv
+CROSSING_BAD_HELD := tests/cases/tae_crossing_held_every_edge.sv
 CROSSING_SUMMARY := '^crossing: [0-9]+ resets, [0-9]+ takes, closest gap [0-9]+ ps, '
 
 # Run the bench on the crossing in the first argument, logging to the second
@@ -163,6 +165,17 @@ define run_crossing
 	    | tee $(2) | grep '^crossing: ' || true
 endef
 
+# Run the bench on a bad copy, the first argument, and pass only on torn takes
+define expect_torn_takes
+	$(call run_crossing,$(1),$(2))
+	@! grep -q '^exit status 0$$' $(2) \
+	    || { echo "crossing-sim-selftest: FAIL, the bench passed $(1)"; exit 1; }
+	@grep -q '^crossing: FAIL: torn take at ' $(2) \
+	    && grep -Eq $(CROSSING_SUMMARY)'FAIL$$' $(2) \
+	    || { tail -n 20 $(2); echo "crossing-sim-selftest: FAIL, the bench failed $(1) without a torn take"; exit 1; }
+	@echo "crossing-sim-selftest: $(3) failed on torn takes"
+endef
+
 crossing-sim:
 	$(call run_crossing,$(CROSSING_RTL),$(CROSSING_DIR)/crossing.log)
 	@grep -q '^exit status 0$$' $(CROSSING_DIR)/crossing.log \
@@ -170,10 +183,6 @@ crossing-sim:
 	    || { grep -Eq $(CROSSING_SUMMARY)'FAIL$$' $(CROSSING_DIR)/crossing.log || tail -n 20 $(CROSSING_DIR)/crossing.log; exit 1; }
 
 crossing-sim-selftest:
-	$(call run_crossing,$(CROSSING_BAD),$(CROSSING_DIR)/selftest.log)
-	@! grep -q '^exit status 0$$' $(CROSSING_DIR)/selftest.log \
-	    || { echo "crossing-sim-selftest: FAIL, the bench passed $(CROSSING_BAD)"; exit 1; }
-	@grep -q '^crossing: FAIL: torn take at ' $(CROSSING_DIR)/selftest.log \
-	    && grep -Eq $(CROSSING_SUMMARY)'FAIL$$' $(CROSSING_DIR)/selftest.log \
-	    || { tail -n 20 $(CROSSING_DIR)/selftest.log; echo "crossing-sim-selftest: FAIL, the bench failed without a torn take"; exit 1; }
-	@echo "crossing-sim-selftest: PASS, the copy whose request every source reset clears failed on torn takes"
+	$(call expect_torn_takes,$(CROSSING_BAD_REQUEST),$(CROSSING_DIR)/selftest_request.log,the copy whose request every source reset clears)
+	$(call expect_torn_takes,$(CROSSING_BAD_HELD),$(CROSSING_DIR)/selftest_held.log,the copy that reloads its held data at every edge)
+	@echo "crossing-sim-selftest: PASS"
