@@ -85,7 +85,7 @@ The supply pins are the block's M9 straps, as listed in the pin table: 19 for VD
 
 Your grid must land on these straps. Because the block uses M9 itself and the abstract blocks it, the top's M9 straps must lie exactly over the block's, at the same pitch and offset, or the top must bring its supply from its pads or bumps onto the straps directly.
 
-The specification's IR limit is 3% of 0.7 V (21 mV) on each rail, and it is shared between the block and the top. The closure run's sign-off found 2.36% (16.5 mV) on VDD and 1.60% (11.2 mV) on VSS inside the block at TT on the workload, 119.6 mW in all, with the worst point at the counter register file ``u_counter.ctr_rf[0]`` near the south-west corner. That leaves 0.64% (4.5 mV) on VDD for the top's grid up to the straps. The figure rests on the SRAMs' fixed powers (55 mW for the 18 macros), not on a model, so it is an estimate.
+The specification's IR limit is 3% of 0.7 V (21 mV) on each rail, and it is shared between the block and the top. The block's release run at commit 042905b found 2.36% (16.5 mV) on VDD and 1.60% (11.2 mV) on VSS inside the block at TT on the workload, 119.4 mW in all, with the worst point at the counter register file ``u_counter.ctr_rf[0]`` near the south-west corner. That leaves 0.64% (4.5 mV) on VDD for the top's grid up to the straps. The figure rests on the SRAMs' fixed powers (55 mW for the 18 macros), not on a model, so it is an estimate.
 
 Clocks
 ------
@@ -218,7 +218,7 @@ The Liberty views carry no derate. The flat timing of the block applies 5% early
 
 Each output has an early and a late clock-to-output arc in the view, over the clock's slew and the output load. You can therefore judge hold at a receiver of the block's outputs with the view. On the outputs of the check below it agrees with the flat timing within 0.42 ps.
 
-The views also give each clock a minimum period, taken from the block's own paths without derates. For ``core_clk`` it is 1,096.5 ps at SS, 815.1 ps at TT and 698.1 ps at FF, and for ``ring_clk`` 778.1 ps at SS. These are estimates, as the paths include the SRAMs. They leave more room than the block has. With its derates the block's worst setup slack is 20.7 ps against the 1,176 ps period (final summary, worst of SS and FF), so judge the block's internal timing by its own sign-off, not by this period.
+The views also give each clock a minimum period, taken from the block's own paths without derates. For ``core_clk`` it is 1,081.4 ps at SS, 791.7 ps at TT and 685.2 ps at FF, and for ``ring_clk`` 996.2 ps at SS, in the views of the block's release run at commit 042905b. These are estimates, as the paths include the SRAMs. They leave more room than the block has. With its derates the block's worst setup slack is 31.4 ps against the 1,176 ps period (final summary of the same layout, worst of SS and FF), so judge the block's internal timing by its own sign-off, not by this period.
 
 View check
 ----------
@@ -238,63 +238,63 @@ View check
    * - ``cmd_valid``
      - west
      - setup, hold
-     - 156.9, 154.2
-     - 2.8, -1.3
-     - 1.4, -1.4
-     - 1.5, -1.5
+     - 222.6, 144.6
+     - 0.0, 0.0
+     - 0.0, 0.0
+     - 0.0, 0.0
    * - ``cmd_ready``
      - west
      - setup, hold
-     - 203.5, 303.5
-     - -0.2, -0.3
-     - -0.1, -0.4
-     - -0.3, -0.3
+     - 172.3, 197.5
+     - -0.7, -0.4
+     - -0.3, -0.1
+     - -0.1, 0.0
    * - ``rsp0_ready``
      - east
      - setup, hold
-     - 132.3, 115.5
-     - 0.0, 0.1
+     - 107.3, 95.7
+     - 0.0, -0.1
+     - 0.6, 0.0
      - 0.0, 0.0
-     - 0.1, 0.0
    * - ``rsp0_valid``
      - east
      - setup, hold
-     - 137.7, 172.0
-     - -0.5, -0.1
-     - -0.3, -0.2
-     - -0.1, 0.0
+     - 198.0, 126.0
+     - -0.5, 0.0
+     - -0.3, -0.1
+     - -0.3, 0.0
    * - ``north_fill_valid``
      - north
      - setup, hold
-     - 139.9, 93.8
-     - -0.2, 0.1
-     - -0.1, 0.0
-     - -0.1, 0.0
+     - 135.0, 134.3
+     - -0.1, -0.1
+     - -0.1, -0.1
+     - 0.0, 0.0
    * - ``north_req_valid``
      - north
      - setup, hold
-     - 139.5, 245.9
-     - -0.1, -0.3
-     - -0.1, -0.3
-     - -0.2, -0.4
+     - 149.1, 206.6
+     - -0.1, -0.4
+     - -0.1, -0.5
+     - -0.1, -0.2
    * - ``ring_in_valid``
      - south
      - setup, hold
-     - 5,270.2, 202.6
-     - 0.0, 0.0
-     - 0.0, 0.0
-     - 0.0, 0.0
+     - 5,342.1, 73.9
+     - 0.0, 0.1
+     - 0.1, 0.0
+     - 0.1, 0.0
    * - ``ring_out_valid``
      - south
      - setup, hold
-     - 5,730.3, 205.4
-     - -0.3, -0.1
-     - -0.2, -0.2
-     - -0.2, 0.0
+     - 5,820.9, 116.9
+     - -0.3, 0.0
+     - -0.1, 0.1
+     - -0.1, 0.0
 
 Differences are in ps, positive where the view is more optimistic.
 
-The views pass at all three corners. The largest difference is 2.75 ps at SS, 1.36 ps at TT and 1.46 ps at FF, each on the setup path from ``cmd_valid``, whose pin load in the view (18.7 fF) is the largest of the checked ports. Every other path agrees within 0.5 ps, hold at the outputs included.
+The views pass at all three corners. On the block's layout of the release run at commit 042905b the largest difference is 0.65 ps at SS (the setup path to ``cmd_ready``), 0.63 ps at TT and 0.32 ps at FF, and on the ECO and opcode 11 layouts 0.65, 0.67 and 0.32 ps.
 
 The check fails, as it must, when the FF timing is compared with the SS view, with differences of up to 319 ps.
 
@@ -344,7 +344,7 @@ ECO database
 The ECO database, ``lynden_tae-eco``, adds the saturating signed fetch-add (opcode 10). It is the signed-off layout with 306 cells added, 28 removed and 66 moved to their SLVT view in place, as the patched Lynden-TAE specification describes in its section "ECO plan" (``make eco-source`` writes the patched documents to ``build/eco/source/doc/``). Its outline, pins, macros, power grid and clock tree are those of the signed-off layout, and no unchanged cell has moved. Its views are built in the same way by ``make eco-handoff``, and everything in this guide holds for them with these differences:
 
 - The pin table and the top constraints built from it are equal to the committed ones, so the top needs no change.
-- The core clock's insertion delay at the registers and the port registers' spread are unchanged (257.6 to 296.8 ps at SS, port registers within -13.3 and +12.0 ps of their mean arrival), by ``make eco-checks`` on the ECO layout.
+- The core clock's insertion delay at the registers and the port registers' spread are unchanged (251.7 to 290.1 ps at SS, port registers within -18.0 and +14.1 ps of their mean arrival), by ``make eco-checks`` on the ECO layout.
 - The view check passes within 1.57 ps at SS, 1.33 ps at TT and 1.43 ps at FF.
 - Commands with opcode 10 execute as described in the Lynden-TAE interface after the ECO's patch, instead of being answered with status 1.
 
@@ -356,7 +356,7 @@ Opcode 11 database
 The third database, ``lynden_tae-eco2``, adds compare-and-swap-if-not-equal (opcode 11) and reads 0x7AE0_0101 from the ID register. It is the ECO database with 19 spare gates and one spare tie cell wired into the logic and 53 nets routed again, and no cell added, removed, resized or moved, as the Lynden-TAE specification describes in its section "Opcode 11 in the metal layers". Only the metal and via layers M1 to M7 and V1 to V6 differ from the ECO database's GDS (``make eco2-mask-list``). Its views are built by ``make eco2-handoff``, into ``build/eco2/handoff/``, and everything said of the ECO database holds for them with these differences:
 
 - The pin table and the top constraints built from it are equal to the committed ones, so the top needs no change.
-- The core clock's insertion delay at the registers is 251.4 to 297.4 ps at SS, and the port registers lie within -15.5 and +15.6 ps of their mean arrival, by ``make eco2-checks``, as on the ECO database of release 1.1.
+- The core clock's insertion delay at the registers is 251.7 to 290.1 ps at SS, and the port registers lie within -18.0 and +14.1 ps of their mean arrival, by ``make eco2-checks``, as on the ECO database.
 - The view check passes within 0.54 ps at SS, 0.49 ps at TT and 2.98 ps at FF.
 - Commands with opcode 11 execute as described in the Lynden-TAE interface after the second change's patch (``make eco2-source`` writes it to ``build/eco2/source/doc/``), instead of being answered with status 1.
 
