@@ -314,5 +314,50 @@ Each row is one run of the flow that decided something. The records beside this 
      - 
      - 0 in 145 of 722 windows
      - 19,973
+   * - block on the mended RTL (commit 67cde0f)
+     - Core reset mends
+     - GDS
+     - +31.4
+     - 0
+     - +9.3
+     - 
+     - 0
+     - 19,574
+   * - ECO on the mended base (commit 67cde0f)
+     - Core reset mends
+     - ECO database with GDS
+     - +25.6
+     - 0
+     - +9.3
+     - 
+     - 0
+     - 19,608
+   * - opcode 11 derived again, decode on the register's own output (commit f4b8b92)
+     - Core reset mends
+     - routed change, final timing
+     - slew 322 ps on ``_004924_`` against 320 ps
+     - 
+     - 
+     - 
+     - 0
+     - 19,608
+   * - opcode 11, lane B's decode after the inverter pair (commit 3ac6b48)
+     - Core reset mends
+     - routed change, GDS, own checks, proofs, partial sign-off
+     - +22.7 (lowest patch pin +59.3)
+     - 0
+     - +9.3
+     - 
+     - 0
+     - 19,608
+   * - release run of the block (commit 042905b, fresh clone)
+     - Core reset mends
+     - GDS, whole sign-off run with the release bars, FAIL on gatesim and record
+     - +31.4 (sign-off at SS: +43.4)
+     - 0
+     - +9.3 (sign-off at FF: +8.9, shift mode +8.9)
+     - 
+     - 0 in 145 of 722 windows
+     - 19,574
 
 Runs that judge the bench, its mutants and the time of CI, without a new layout, are kept in their own records: "Bench coverage and the second mutants round" and "Surviving mutants and CI time".
