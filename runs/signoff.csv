@@ -10,7 +10,7 @@ lynden_tae,bench_power_to_ns,6387.44
 lynden_tae,cell_area_um2,19574
 lynden_tae,core_area_um2,70627.3
 lynden_tae,die_area_um2,71850.8
-lynden_tae,excepted_endpoints,946
+lynden_tae,excepted_endpoints,942
 lynden_tae,exceptions,22
 lynden_tae,hold_slack_ns,0.009058
 lynden_tae,max_delays_ns,11.176
