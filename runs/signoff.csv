@@ -52,13 +52,13 @@ lynden_tae-eco2,bench_power_to_ns,6387.44
 lynden_tae-eco2,cell_area_um2,19607.7
 lynden_tae-eco2,core_area_um2,70627.3
 lynden_tae-eco2,die_area_um2,71850.8
-lynden_tae-eco2,excepted_endpoints,946
+lynden_tae-eco2,excepted_endpoints,942
 lynden_tae-eco2,exceptions,22
-lynden_tae-eco2,hold_slack_ns,0.009058
+lynden_tae-eco2,hold_slack_ns,0.008915
 lynden_tae-eco2,max_delays_ns,11.176
 lynden_tae-eco2,period_ns,1.176
 lynden_tae-eco2,power_mw,119.43
-lynden_tae-eco2,setup_slack_ns,0.026406
+lynden_tae-eco2,setup_slack_ns,0.039881
 lynden_tae-eco2,synth_cells,101556
-lynden_tae-eco2,timed_endpoints,115106
+lynden_tae-eco2,timed_endpoints,115135
 lynden_tae-eco2,wire_length_um,1.22084e+06
