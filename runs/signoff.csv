@@ -31,15 +31,15 @@ lynden_tae-eco,bench_power_to_ns,6387.44
 lynden_tae-eco,cell_area_um2,19607.7
 lynden_tae-eco,core_area_um2,70627.3
 lynden_tae-eco,die_area_um2,71850.8
-lynden_tae-eco,excepted_endpoints,946
+lynden_tae-eco,excepted_endpoints,942
 lynden_tae-eco,exceptions,22
-lynden_tae-eco,hold_slack_ns,0.009058
+lynden_tae-eco,hold_slack_ns,0.008915
 lynden_tae-eco,max_delays_ns,11.176
 lynden_tae-eco,period_ns,1.176
 lynden_tae-eco,power_mw,119.429
-lynden_tae-eco,setup_slack_ns,0.022082
+lynden_tae-eco,setup_slack_ns,0.042768
 lynden_tae-eco,synth_cells,100321
-lynden_tae-eco,timed_endpoints,114980
+lynden_tae-eco,timed_endpoints,115135
 lynden_tae-eco,wire_length_um,1.22038e+06
 lynden_tae-eco2,bench_atomics_per_cycle,2
 lynden_tae-eco2,bench_atomics_per_cycle_distinct_completions,1.335
