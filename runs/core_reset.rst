@@ -143,6 +143,52 @@ The record check failed on one figure, ``excepted_endpoints: 942, recorded as 94
 
 Survivor 19 of the run reloads the status crossing's held data at every edge outside reset, whatever the acknowledge. No zero-delay run can see it. ``make crossing-sim`` fails on it with 51,127 torn takes of 51,415, closest 1 ps after a change, and the check's self-test now runs that copy too. ``make mutant-proofs`` proved survivors 4 and 99 equal to the mended RTL again.
 
+Whole runs of the ECO and opcode 11 levels
+------------------------------------------
+
+Both levels were built again in a second fresh clone at commit 9a62bb2 (``make gds``, then the ECO with its proof, views and own checks, then the opcode 11 change with its proofs, views and own checks). Every step passed, and each of the three layouts was byte for byte the one built in the working tree. The whole runs followed at commit a932ca2 in the same clone, which changes no layout input, with ``--record`` and eight checks side by side. A first ECO run beside the block's partial run and CI was stopped by the machine's memory, so the opcode 11 level ran first:
+
+.. code-block:: text
+
+    SIGNOFF OPEN lynden_tae-eco2 (not signed off): 29 passed; open: gatesim; not applicable: antenna, levels, faults, record
+    SIGNOFF OPEN lynden_tae-eco (not signed off): 29 passed; open: gatesim; not applicable: antenna, levels, faults, record
+
+The gatesim items fail as on the block. The rows of both levels were committed alone afterwards.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - block
+     - ECO
+     - opcode 11
+   * - setup at SS, functional / shift
+     - +43.4 / +1,142.5 ps
+     - +42.8 / +1,142.5 ps
+     - +39.9 / +1,142.5 ps
+   * - hold at FF, functional / shift
+     - +8.9 / +8.9 ps
+     - +8.9 / +8.9 ps
+     - +8.9 / +8.9 ps
+   * - IR drop, VDD
+     - 2.36%
+     - 2.36%
+     - 2.36%
+   * - power
+     - 119.4 mW
+     - 119.4 mW
+     - 119.4 mW
+   * - mutants, all / control
+     - 26 of 30 / 20 of 20
+     - 26 of 30 / 19 of 20
+     - 26 of 30 / 19 of 20
+   * - frozen check
+     - 
+     - 293 added, 20 removed, 23 resized, 0 moved, 651 nets rerouted
+     - 0 added, removed, resized or moved, 53 nets rerouted
+
+The two change levels leave survivor 99 (control) alive as well, which ``make mutant-proofs`` proves equal to the RTL of the block, as before. The opcode 11 run's DRC draw read 145 of 722 windows. By ``flow/drc_windows.py``, 6 of the 51 changed nets with wires lie wholly in a drawn window, 35 partly and 10 in none.
+
 CI time
 -------
 

@@ -359,5 +359,23 @@ Each row is one run of the flow that decided something. The records beside this 
      - 
      - 0 in 145 of 722 windows
      - 19,574
+   * - whole run of the opcode 11 level (commit a932ca2, fresh clone)
+     - Core reset mends
+     - GDS, own checks, whole sign-off run with ``--record``, OPEN on gatesim
+     - +22.7 (sign-off at SS: +39.9)
+     - 0
+     - +9.3 (sign-off at FF: +8.9, shift mode +8.9)
+     - 
+     - 0 in 145 of 722 windows
+     - 19,608
+   * - whole run of the ECO level (commit a932ca2, same clone)
+     - Core reset mends
+     - GDS, own checks, whole sign-off run with ``--record``, OPEN on gatesim
+     - +25.6 (sign-off at SS: +42.8)
+     - 0
+     - +9.3 (sign-off at FF: +8.9, shift mode +8.9)
+     - 
+     - 0 in 145 of 722 windows
+     - 19,608
 
 Runs that judge the bench, its mutants and the time of CI, without a new layout, are kept in their own records: "Bench coverage and the second mutants round" and "Surviving mutants and CI time".
