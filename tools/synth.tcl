@@ -44,6 +44,7 @@ set_design_rules -same_polarity
 # Keep each synchronizer as a module: the scan script leaves its flops off
 # the chains, and no optimisation reaches across its stages.
 set_keep_hierarchy tae_sync
+set_keep_hierarchy tae_reset_sync
 
 # Infer clock gates on the kit's gate; scan insertion ties their test
 # enables to scan_en later.
