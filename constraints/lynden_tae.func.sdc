@@ -74,7 +74,9 @@ set_false_path -hold -to $scan_outputs
 # The reset pins are asynchronous to both clocks and enter through
 # synchronizers. Bound their paths to one core period, so every
 # synchronizer sees a reset at the same edge, and drop hold, which an
-# asynchronous input does not have.
+# asynchronous input does not have. The bound also covers the power-on
+# synchronizer's asynchronous clear (recovery) and the paths through it
+# that close the core's handshake outputs.
 set reset_inputs [get_ports {core_rst_n ring_rst_n}]
 set_input_delay -clock core_clk 0 [get_ports core_rst_n]
 set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]

@@ -90,7 +90,7 @@ The plan was reviewed before design work against the requirements alone, by work
    * - D16
      - A reset asserted asynchronously reaches synchronously reset flops inside their setup window, so a north request can leave half cleared, and cmd_ready changes inside the neighbour's setup window.
      - high
-     - Each reset is synchronized on assertion as well as release, and one registered signal resets the domain and gates its ready outputs.
+     - Each reset is synchronized on assertion as well as release, and one registered signal resets the domain and gates its ready outputs. Only while both reset pins are low (a power-on reset, when the neighbour is in reset too) does an asynchronously cleared synchronizer close the core's valid and ready outputs at once, since flops power up in any state.
      - ``core_reset`` (reset while a writeback waits, readies and valids at the reset edge). Metastability itself is not simulated; the fix is structural.
    * - D17
      - The head's threshold is only in the descriptor macro, so every update of a counter with a list needs a descriptor read, and with releases that is three reads per edge against two banks.

@@ -301,7 +301,7 @@ The check fails, as it must, when the FF timing is compared with the SS view, wi
 Reset
 -----
 
-Each clock domain has its own active-low reset, asynchronous to every clock. The block samples each reset pin through a two-flop synchronizer, so a domain enters and leaves reset two or three of its clock edges after its pin changes.
+Each clock domain has its own active-low reset, asynchronous to every clock. The block samples each reset pin through a two-flop synchronizer, so a domain enters and leaves reset two or three of its clock edges after its pin changes. While both pins are low (a power-on reset), the core's valid and ready outputs are low at once, before any clock edge, as the interface's reset rules say.
 
 .. list-table::
    :header-rows: 1

@@ -426,7 +426,7 @@ A ring reset returns the ring node and CONTROL and SCRATCH to their reset values
 
 Configuration and status never depend on how many transfers came before a reset, because the ring node sends the whole configuration to the core continually, and the core sends its status back the same way.
 
-At power-up, hold both resets low together, with both clocks running. A core reset counts as a power-on reset if ``ring_rst_n`` is low at a ``core_clk`` edge at which ``core_rst_n`` is also low. An overlap shorter than one ``core_clk`` period may or may not count. A power-on reset also clears the block's count of outstanding fills, so the host must have no reads outstanding then.
+At power-up, hold both resets low together, with both clocks running. From the moment both pins are low, ``cmd_ready``, ``event_ready``, ``north_fill_ready``, ``north_req_valid``, ``rsp0_valid`` and ``rsp1_valid`` are low, whatever state the block powers up in; they stay low until the core has initialized after the pins rise. A core reset counts as a power-on reset if ``ring_rst_n`` is low at a ``core_clk`` edge at which ``core_rst_n`` is also low. An overlap shorter than one ``core_clk`` period may or may not count. A power-on reset also clears the block's count of outstanding fills, so the host must have no reads outstanding then.
 
 Test modes
 ----------

@@ -44,7 +44,7 @@ Commands enter at the west edge and responses leave at the east edge, and the un
      - ``tae_ring``
      - ring protocol, configuration and status registers, crossings to the core
    * - wrappers
-     - ``tae_sram_256x128``, ``tae_sram_256x64``, ``tae_regfile_128x64``, ``tae_clock_gate``, ``tae_clock_mux``, ``tae_sync``
+     - ``tae_sram_256x128``, ``tae_sram_256x64``, ``tae_regfile_128x64``, ``tae_clock_gate``, ``tae_clock_mux``, ``tae_sync``, ``tae_reset_sync``
      - kit macros, ICG cell, clock select and synchronizers
 
 ``SB_DEPTH`` sets the number of in-flight atomics and outstanding misses, not the peak rate. The architecture accepts 16 to 48, and the block is built with 16.
@@ -323,6 +323,8 @@ Clocks, resets and modes
 ``core_clk`` (1.176 ns) drives all logic except the ring node, which runs on ``ring_clk`` (10 ns). The two are asynchronous, and configuration and status cross between them as `Register ring node`_ describes.
 
 Each domain has its own active-low reset pin. The pin is sampled by a two-flop synchronizer on both edges of the reset, and that registered signal both resets the domain's logic (synchronously) and gates its ready outputs. A reset that falls close to a clock edge therefore reaches every flop of the domain at the same edge, and no ready output changes inside the neighbour's setup window.
+
+A power-on reset is the one exception. Flops power up in any state, so until the synchronized core reset acts, two or three edges later, a valid or ready flop could offer a transfer. While both reset pins are low, a third synchronizer, ``tae_reset_sync``, is cleared at once through its flops' asynchronous clear, and its output closes the core's six handshake outputs (``cmd_ready``, ``event_ready``, ``north_fill_ready``, ``north_req_valid``, ``rsp0_valid``, ``rsp1_valid``) and hides ``north_req_ready`` from the cache, so the count of outstanding fill reads sees only the transfers that the host sees. It releases two ``core_clk`` edges after either pin rises, while the synchronized core reset still holds the ports closed. A core or ring reset alone never reaches that clear, so the rule above holds for them. Its flops, like the other synchronizers', stay off the scan chains.
 
 .. list-table::
    :header-rows: 1

@@ -9,16 +9,20 @@ set db [ord::get_db]
 # Find the synchronizer instances, which synthesis kept as modules of their
 # own; their flops stay off the chains.
 set sync_prefixes {}
-set pattern [string map [list MODULE $sync_module] {^\s*MODULE(?:\$\w+|__\w+)?\s+\\?(\S+)\s*\(}]
-set handle [open $env(SYNTH_NETLIST)]
-while {[gets $handle line] >= 0} {
-    if {[regexp -- $pattern $line -> name]} {
-        lappend sync_prefixes [string map {\\ {}} $name]/
+foreach sync_module $sync_modules {
+    set pattern [string map [list MODULE $sync_module] {^\s*MODULE(?:\$\w+|__\w+)?\s+\\?(\S+)\s*\(}]
+    set found 0
+    set handle [open $env(SYNTH_NETLIST)]
+    while {[gets $handle line] >= 0} {
+        if {[regexp -- $pattern $line -> name]} {
+            lappend sync_prefixes [string map {\\ {}} $name]/
+            incr found
+        }
     }
-}
-close $handle
-if {![llength $sync_prefixes]} {
-    stage_error "the netlist holds no instance of $sync_module"
+    close $handle
+    if {!$found} {
+        stage_error "the netlist holds no instance of $sync_module"
+    }
 }
 report "[llength $sync_prefixes] synchronizers stay unscanned"
 

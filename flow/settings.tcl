@@ -49,7 +49,7 @@ set supply_only_layers {M8 M9}
 set scan_chains 16
 set scan_column_width 5.0
 set scan_lockup_cell DLLx1_ASAP7_75t_R
-set sync_module tae_sync
+set sync_modules {tae_sync tae_reset_sync}
 
 # Spare cells: each cluster is one tie cell and these gates, all LVT
 set spare_tie_cell TIELOx1_ASAP7_75t_L

@@ -51,6 +51,7 @@ module lynden_tae
   logic ring_domain_clk;
   logic rst;
   logic por;
+  logic power_on_hold;
   logic ring_rst;
 
   tae_clock_mux u_core_clock_mux (
@@ -74,6 +75,7 @@ module lynden_tae
     .ring_rst_n (ring_rst_n),
     .core_rst   (rst),
     .core_por   (por),
+    .core_power_on_hold (power_on_hold),
     .ring_rst   (ring_rst)
   );
 
@@ -111,15 +113,24 @@ module lynden_tae
   // Close every handshake from the edge at which the synchronized reset rises.
   // The units clear their flops one edge later, so without this a ready or
   // valid flop would still complete a transfer at the reset edge itself.
+  // A power-on reset closes them at once, before the synchronized reset has
+  // acted on flops that power up in any state.
+  logic ports_closed;
   logic ports_open;
   logic north_req_valid_unit;
+  logic north_req_ready_unit;
   logic rsp0_valid_unit;
   logic rsp1_valid_unit;
 
-  assign ports_open      = port_enable && !rst;
-  assign north_req_valid = north_req_valid_unit && !rst;
-  assign rsp0_valid      = rsp0_valid_unit && !rst;
-  assign rsp1_valid      = rsp1_valid_unit && !rst;
+  assign ports_closed    = rst || power_on_hold;
+  assign ports_open      = port_enable && !ports_closed;
+  assign north_req_valid = north_req_valid_unit && !ports_closed;
+  assign rsp0_valid      = rsp0_valid_unit && !ports_closed;
+  assign rsp1_valid      = rsp1_valid_unit && !ports_closed;
+
+  // The cache counts fill reads that the host has accepted, so it sees the
+  // host's ready only while its request can be seen
+  assign north_req_ready_unit = north_req_ready && !power_on_hold;
 
   // Ingress and event unit
   logic    exec_valid;
@@ -414,7 +425,7 @@ module lynden_tae
     .wake                  (cache_wake),
     .bank_stop             (bank_stop),
     .north_req_valid       (north_req_valid_unit),
-    .north_req_ready       (north_req_ready),
+    .north_req_ready       (north_req_ready_unit),
     .north_req_write       (north_req_write),
     .north_req_addr        (north_req_addr),
     .north_req_data        (north_req_data),

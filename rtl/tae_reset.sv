@@ -6,6 +6,7 @@ module tae_reset (
   input  logic ring_rst_n,
   output logic core_rst,
   output logic core_por,
+  output logic core_power_on_hold,
   output logic ring_rst
 );
 
@@ -15,6 +16,8 @@ module tae_reset (
   logic core_rst_q;
   logic core_por_q;
   logic ring_rst_q;
+  logic power_on_n;
+  logic power_on_released;
 
   // Sample each pin on both edges of its reset, so assertion is synchronous too
   tae_sync #(.WIDTH(1)) u_core_sync (
@@ -33,6 +36,18 @@ module tae_reset (
     .clk (core_clk),
     .d   (ring_rst_n),
     .q   (ring_rst_n_in_core)
+  );
+
+  // While both pins are low (a power-on reset) hold the core's ports closed
+  // at once, before the synchronizers above have acted on flops that power
+  // up in any state. Released two core_clk edges after either pin rises,
+  // while the synchronized core reset is still high.
+  assign power_on_n = core_rst_n || ring_rst_n;
+
+  tae_reset_sync u_power_on_sync (
+    .clk     (core_clk),
+    .clear_n (power_on_n),
+    .q       (power_on_released)
   );
 
   // Register each domain's reset once more for its fan-out tree
@@ -56,6 +71,7 @@ module tae_reset (
 
   assign core_rst = core_rst_q;
   assign core_por = core_por_q;
+  assign core_power_on_hold = !power_on_released;
   assign ring_rst = ring_rst_q;
 
 endmodule

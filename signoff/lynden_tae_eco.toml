@@ -108,6 +108,13 @@ modes = ["func"]
 reason = "the ring reset pin is asynchronous; it enters the ring domain through a synchronizer, and the core through another, which tells a power-on reset apart"
 
 [[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+to = ["u_reset.u_power_on_sync.stage1", "u_reset.u_power_on_sync.stage2"]
+modes = ["func"]
+reason = "while both reset pins are low (a power-on reset) they clear the power-on synchronizer at once through its flops' asynchronous clear, which closes the core's handshakes before the synchronized core reset acts; it releases through its two stages on core_clk"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_ring.core_reset_flag"]
 reason = "the core reset, stretched by 16 core_clk edges in a core-domain flop so that the shortest legal reset spans two ring_clk edges, is seen by the ring node through a two-flop synchronizer, which holds the initializing status bit"

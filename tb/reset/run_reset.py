@@ -150,6 +150,28 @@ def break_reset(netlist_text, models, path):
     raise SystemExit("reset: no flop found behind a control output to break")
 
 
+def break_power_on(netlist_text, path):
+    """Copy the netlist with the asynchronous clear of every flop that has one
+    tied to the flop's inactive set, so a power-on reset no longer clears it."""
+    count = 0
+
+    def rewire(match):
+        nonlocal count
+        text = match.group(0)
+        pins = dict(CONNECTION.findall(text))
+        if "RESETN" not in pins or "SETN" not in pins:
+            return text
+        count += 1
+        return re.sub(r"\.RESETN\s*\(\s*[^()]*?\s*\)", lambda _: f".RESETN({pins['SETN']} )", text, count=1)
+
+    broken = INSTANCE.sub(rewire, netlist_text)
+    if not count:
+        raise SystemExit("reset: no flop with an asynchronous clear and set found to break")
+    with open(path, "w") as handle:
+        handle.write(broken)
+    return count
+
+
 def simulate(args, netlist, wrappers, log_path, plusargs=()):
     """Write the file list, run the simulator's command and judge its output."""
     kit = [os.path.join(args.kit_models, name) for name in KIT_MODELS]
@@ -206,6 +228,14 @@ def self_test(args, netlist_text, models, wrappers):
     result, lines = simulate(args, broken, wrappers, os.path.join(args.out, "broken.log"))
     caught = not result and any(re.match(rf"reset: {re.escape(port)}\s+\S+\s+UNKNOWN", line) for line in lines)
     print(f"self-test: {'caught' if caught else 'MISSED'} the unknown {port}")
+    passed, failed = passed + caught, failed + (not caught)
+
+    broken = os.path.join(args.out, "power_on_netlist.v")
+    count = break_power_on(netlist_text, broken)
+    print(f"self-test: the asynchronous clear of {count} flops no longer acts")
+    result, lines = simulate(args, broken, wrappers, os.path.join(args.out, "power_on.log"))
+    caught = not result and any("OPEN during the power-on reset" in line for line in lines)
+    print(f"self-test: {'caught' if caught else 'MISSED'} handshake outputs open during the power-on reset")
     passed, failed = passed + caught, failed + (not caught)
 
     result, lines = simulate(args, args.netlist, wrappers, os.path.join(args.out, "short_bound.log"),

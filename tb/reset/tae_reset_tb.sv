@@ -108,6 +108,27 @@ module tae_reset_tb;
   endfunction
 
   int unsigned first_unknown [CONTROL_COUNT];
+
+  // The first six control outputs are the core's handshakes, closed at once
+  // by a power-on reset
+  localparam int  HANDSHAKE_COUNT = 6;
+  int unsigned first_open [HANDSHAKE_COUNT];
+  logic        first_open_value [HANDSHAKE_COUNT];
+  bit          power_on_watch = 1'b0;
+  int unsigned power_on_edges = 0;
+
+  always @(negedge core_clk) begin
+    if (power_on_watch) begin
+      power_on_edges++;
+      for (int index = 0; index < HANDSHAKE_COUNT; index++) begin
+        if (control_bit(index) !== 1'b0 && first_open[index] == 0) begin
+          first_open[index] = power_on_edges;
+          first_open_value[index] = control_bit(index);
+        end
+      end
+    end
+  end
+
   int          failures = 0;
 
   initial begin
@@ -117,10 +138,24 @@ module tae_reset_tb;
       $display("reset: cmd_ready bound set to %0d core_clk edges", ready_bound);
     end
 
-    // Assert both resets from power-up with the clocks running
+    // Assert both resets from power-up with the clocks running. While both
+    // are low, the core's handshake outputs must be 0 from the first
+    // core_clk edge on, whatever state the flops start in.
     $display("reset: both resets low for %0d ring_clk edges, all inputs at 0, test_mode and scan_en at 0",
              RESET_RING_EDGES);
+    @(posedge core_clk);
+    power_on_watch = 1'b1;
     repeat (RESET_RING_EDGES) @(posedge ring_clk);
+    power_on_watch = 1'b0;
+    for (int index = 0; index < HANDSHAKE_COUNT; index++) begin
+      if (first_open[index] != 0) begin
+        $display("reset: %s %b  OPEN during the power-on reset (first at edge %0d)", padded(control_name(index)),
+                 first_open_value[index], first_open[index]);
+        failures++;
+      end
+    end
+    $display("reset: the core's handshake outputs %s over the first %0d core_clk edges of the power-on reset",
+             failures == 0 ? "were 0" : "were not all 0", power_on_edges);
 
     // Release them together, away from either clock's edge
     #(RING_PERIOD_NS / 4.0 + 0.3);
