@@ -47,7 +47,7 @@ index 6dd1834..bf1c089 100644
 +
 +Saturating fetch-add (opcode 10) uses the fetch-add adder. Its clamp follows the adder, in the lane region on the spine between the tag and data macros. The sum has overflowed when the old value and the operand have the same sign and bit 63 of the sum differs from it. On overflow the new value is 0x7FFF_FFFF_FFFF_FFFF for a positive old value and 0x8000_0000_0000_0000 for a negative one, so the clamped value depends only on bit 63 of ``old_value`` and is ready early. Only the overflow flag is late, because it waits for the carry into bit 63.
 +
-+The ALU half of the loop is the lane's critical path. On two routed layouts of the frozen RTL it has 46 to 62 ps of slack at SS with derates (from the operand in the execute stage, through the adder, to ``new_value``), and the forwarding half has more than 650 ps. The frozen result select gives ``old_value`` for every code it does not name, opcode 10 included, so it cannot carry the clamped sum. The clamp therefore enters as one last select for each bit, after the frozen result select: it passes the frozen result for every other opcode, the adder's sum for opcode 10 without overflow, and the clamp value on overflow. The overflow flag is taken from the carry into bit 63, which equals bit 63 of the sum when the signs are equal, so it does not wait for the sum's last gate, and the two select controls, each driving all 64 selects, come from x6 SLVT gates. The select costs about 45 ps on the frozen result's path, so after routing the cells of every path into ``new_value`` below the 10 ps setup margin are moved to their SLVT view in place (same footprint, no cell moves). On the closure layout this leaves +15.7 ps in lane A and +34.0 ps in lane B at SS (runs, record "Trials of the saturating fetch-add ECO"). A clamp between the adder and the result select would instead put the flag, its buffers and a multiplexer in series with the sum, about 90 ps, and would miss the period. Clamping after ``new_value`` would leave the ALU path alone, but it would need a flag register in each lane and would change the logic in front of both lanes' ``old_value`` and every write buffer entry, so it is not used.
++The ALU half of the loop is the lane's critical path. On two routed layouts of the frozen RTL it has 46 to 62 ps of slack at SS with derates (from the operand in the execute stage, through the adder, to ``new_value``), and the forwarding half has more than 650 ps. The frozen result select gives ``old_value`` for every code it does not name, opcode 10 included, so it cannot carry the clamped sum. The clamp therefore enters as one last select for each bit, after the frozen result select: it passes the frozen result for every other opcode, the adder's sum for opcode 10 without overflow, and the clamp value on overflow. The overflow flag is taken from the carry into bit 63, which equals bit 63 of the sum when the signs are equal, so it does not wait for the sum's last gate, and the two select controls, each driving all 64 selects, come from x6 SLVT gates. The select costs about 45 ps on the frozen result's path, so after routing the cells of every path into ``new_value`` below the 10 ps setup margin, and of any other path that the change takes below it (a new load on an old net), are moved to their SLVT view in place (same footprint, no cell moves). On the closure layout this leaves +15.7 ps in lane A and +34.0 ps in lane B at SS (runs, record "Trials of the saturating fetch-add ECO"). A clamp between the adder and the result select would instead put the flag, its buffers and a multiplexer in series with the sum, about 90 ps, and would miss the period. Clamping after ``new_value`` would leave the ALU path alone, but it would need a flag register in each lane and would change the logic in front of both lanes' ``old_value`` and every write buffer entry, so it is not used.
 +
 +The new select only adds delay to the paths into ``new_value``, so their hold at FF can only improve. The ECO adds two short paths, from bit 63 of ``old_value`` through the clamp value and from the opcode through the flag. Hold buffers that these need go on those branches, never at the ``new_value`` pins, which the add path shares.
 +

@@ -324,16 +324,20 @@ foreach net [$block getNets] {
 read_routed_parasitics eco_after
 report_lane_slacks "routed"
 
-# Move the cells of the late paths into the lanes' new_value, and of any
-# other late path through the change's cells, to SLVT in place, pass by
-# pass, until every such path has the setup margin at SS. The SLVT view has
-# the same footprint and pins, so no cell moves and no wire changes.
+# Move the cells of the late paths into the lanes' new_value, of any other
+# late path through the change's cells, and of any other path under the
+# margin (the start meets it everywhere, so such a path is the change's: a
+# new load on an old net), to SLVT in place, pass by pass, until every such
+# path has the setup margin at SS. The SLVT view has the same footprint and
+# pins, so no cell moves and no wire changes.
 set swapped [dict create]
 set new_cells [get_cells [lmap cell $eco_new_cells {lindex $cell 0}]]
 for {set pass 0} {$pass < 10} {incr pass} {
     set count 0
     set path_sets [list [find_timing_paths -through $new_cells -path_delay max -corner slow \
         -sort_by_slack -group_path_count 1000 -endpoint_path_count 3 -slack_max $setup_margin]]
+    lappend path_sets [find_timing_paths -path_delay max -corner slow \
+        -sort_by_slack -group_path_count 1000 -endpoint_path_count 3 -slack_max $setup_margin]
     foreach lane $lanes {
         lappend path_sets [find_timing_paths -to [get_pins "$lane.new_value*/D"] -path_delay max -corner slow \
             -sort_by_slack -group_path_count 1000 -endpoint_path_count 3 -slack_max $setup_margin]

@@ -20,9 +20,10 @@ gds = "$eco/flow/lynden_tae.gds"
 start = "$start/12_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # except: written by eco/frozen_except.py from the ECO's removed cells; do not edit by hand
-except = ["_140178_", "_140177_", "_140176_", "_140170_", "_140169_", "_128258_", "_128255_", "_128254_",
-          "rebuffer2436", "_140168_", "rebuffer2435", "_128233_", "_128232_", "_122425_", "rebuffer1547",
-          "_122424_", "_122168_", "load_slew13525", "rebuffer1546", "_122167_"]
+except = ["_133407_", "_133406_", "_133405_", "_133404_", "_133403_", "_133402_", "_133297_", "_133296_",
+          "rebuffer2495", "_133295_", "_133294_", "_133166_", "rebuffer1460", "rebuffer1459", "_133293_",
+          "_133292_", "rebuffer2494", "_133164_", "_122450_", "_133124_", "hold17495", "_133123_",
+          "rebuffer1610", "_122449_"]
 reason = "the ingress decode of opcode 10 is rebuilt from the patched netlist, and these gates of the frozen decode and their buffers were left without loads and swept"
 
 # Bounds of the change, derived in the specification's ECO plan
