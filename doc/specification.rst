@@ -594,7 +594,7 @@ The ECO's synthesized netlist and the resynthesized twice-patched RTL, compared 
      - ``u_ring``
      - register 0 reads 1 in bit 0
 
-The patch is derived on the ECO's routed netlist. In each lane the result select is reached from the opcode and the CAS equality through four control nets, and the patch rewires only their loads in the select. For opcode 11 it gives each control pin the value that it has for opcode 9 with the opposite outcome of the compare, so the 64 per-bit selects need no change. A bit-parallel simulation of both lanes' ``new_value`` cones over random and near-equal words for all 16 opcodes locates the control pins whose value differs between the two cases (five pins in lane A, six in lane B), and shows the patched cones giving the new function on every bit.
+The patch is derived on the ECO's routed netlist. In each lane the result select is reached from the opcode and the CAS equality through four control nets, and the patch rewires only their loads in the select. For opcode 11 it gives each control pin the value that it has for opcode 9 with the opposite outcome of the compare, so the 64 per-bit selects need no change. A bit-parallel simulation of both lanes' ``new_value`` cones over random and near-equal words for all 16 opcodes locates the control pins whose value differs between the two cases (five pins in lane A, seven in lane B), and shows the patched cones giving the new function on every bit.
 
 Reused nets
 ~~~~~~~~~~~
@@ -607,25 +607,25 @@ Reused nets
    * - nets
      - unit
      - RTL signal
-   * - ``_005146_``, ``_005147_``, ``_005149_``; ``_039837_``, ``_039836_``
+   * - ``_005146_``, ``_005147_``, ``_005149_``; ``_032175_``, ``_031452_``
      - lane A
      - ``~opcode[0]``, ``~opcode[1]``, ``~opcode[3]``; ``opcode[2]``, ``opcode[1]``
-   * - ``net2080``, ``_004925_``, ``net2082``, ``_004927_``; ``net2085``, ``_039513_``
+   * - ``_004924_``, ``_004925_``, ``_004927_``; ``_032159_``, ``_031438_``
      - lane B
-     - ``~opcode[0]``, ``~opcode[1]`` (two nets), ``~opcode[3]``; ``opcode[2]``, ``opcode[1]``
-   * - ``_068862_`` (lane A), ``_075207_`` (lane B)
+     - ``~opcode[0]``, ``~opcode[1]``, ``~opcode[3]``; ``opcode[2]``, ``opcode[1]``
+   * - ``_071677_`` (lane A), ``_064966_`` (lane B)
      - lanes
      - ``~opcode[0] | eq``
-   * - ``_075568_``, ``_075569_`` (lane A); ``_080799_``, ``_080800_`` (lane B)
+   * - ``_078491_``, ``_078490_`` (lane A); ``_072099_``, ``_072100_`` (lane B)
      - lanes
      - ``take``, ``~take``
-   * - ``_080825_``
+   * - ``_072097_``
      - lane B
-     - ``opcode[2] | opcode[3] & opcode[0] & ~eq``
-   * - ``eco_net_1``; ``net20811``
+     - ``~(opcode[3] & opcode[0] & ~eq)``
+   * - ``eco_net_2``; ``net1423``
      - ingress
      - ``cmd_data[3] & (cmd_data[2] | cmd_data[1] & cmd_data[0])``; ``cmd_data[0]``
-   * - ``_051013_``; ``_050989_``
+   * - ``_034328_``; ``_034298_``
      - ring
      - ``ring_in_data != 0``; ``~(ring_in_data == 1 & control[0] | ring_in_data == 3 & status_copy[104] | ring_in_data == 4 & status_copy[64])``
 
@@ -634,10 +634,10 @@ The patch
 
 ``eco2/metal_patch.txt`` holds the patch as gates by role, and ``flow/eco2_spares.py`` maps each gate onto the nearest free spare of its role to the drivers of its inputs and the loads of its output. In the list below, ``is11`` stands for ``opcode == 11``.
 
-- Decode in each lane: ``is11`` from two NOR2 gates, a NAND2 and an inverter on the opcode register's outputs. Lane B's decode reads ``~opcode[0]`` after the two inverters that follow the register (``net2080``), because one more load on the register's own output net takes its slew at SS to 322 ps, over the library's limit of 320 ps.
-- Pins of ``opcode[1]`` get ``opcode[1] & ~is11`` (NOR2), and pins of ``~opcode[1]`` get ``~opcode[1] | is11`` (NAND2). That is two and one pins in lane A, one and two in lane B.
-- The take-operand pin of each lane (``~take``) gets ``~(take | is11 & ~eq)``. A NOR2 of ``~is11`` and ``~opcode[0] | eq`` gives ``is11 & ~eq``, and a second NOR2 joins it with ``take``.
-- Lane A's pin of ``~opcode[0] | eq`` and lane B's two pins of ``_080825_`` get that net XOR ``is11`` (XOR2), which reverses the compare's outcome for opcode 11.
+- Decode in each lane: ``is11`` from two NOR2 gates, a NAND2 and an inverter on the opcode register's outputs. The slew of every net that the decode loads stays under the library's limit of 320 ps at SS (lane B's ``~opcode[0]`` reaches 221 ps).
+- Pins of ``opcode[1]`` get ``opcode[1] & ~is11`` (NOR2), and pins of ``~opcode[1]`` get ``~opcode[1] | is11`` (NAND2). That is one and two pins in lane A, two and three in lane B.
+- Lane A's take-operand pin (``take``) gets ``take | is11 & ~eq`` from one OAI22 of ``~take``, the low net, ``~is11`` and ``~opcode[0] | eq``. Lane B's pin of ``~take`` gets ``~(take | is11 & ~eq)``: a NOR2 of ``~is11`` and ``~opcode[0] | eq`` gives ``is11 & ~eq``, and a second NOR2 joins it with ``take``.
+- Lane A's pin of ``~opcode[0] | eq`` and lane B's pin of ``_072097_`` get that net XOR ``is11`` (XOR2), which reverses the compare's outcome for opcode 11.
 - Ingress: the reserved-opcode gate ``eco_2`` (AO32) computes ``cmd_data[3] & cmd_data[1] & cmd_data[0] | cmd_data[3] & cmd_data[2]``. Its pin A2 (``cmd_data[0]``) is tied to the nearest cluster's low net, which leaves ``cmd_data[3] & cmd_data[2]``, so only opcodes 12 to 15 are reserved. No gate is needed.
 - Ring: pin A1 of the read-data gate of bit 0 (``_123940_``, AO21) takes ``_050989_ & (ring_in_data != 0)`` (AO22 with a tied pair), so register 0 reads 1 there.
 
@@ -646,7 +646,7 @@ A per-bit select on the 64 result bits of each lane would need 128 selects and d
 Spares used
 ~~~~~~~~~~~
 
-The two lanes' result selects lie side by side. Lane A's moved pins lie 23 um from the centroid of the ``lane_a`` group, and lane B's 42 um from that of ``lane_b`` but 14 um from that of ``lane_a``. The nearest spares of both lanes are therefore in the ``lane_a`` group. Lane B's NOR2 on ``~opcode[0] | eq`` takes a ``lane_b`` spare between that net's driver and the select, lane A's NOR2 on ``opcode[3]`` and ``opcode[1]`` a ``spread`` spare, and the ring's AO22 and the ingress tie ``spread`` spares beside the ring node and the ingress. The spare census holds the used spares to this table, by group and role, and fails on any other use.
+The two lanes' result selects lie side by side, and each gate takes the nearest free spare of its role to its pins. Lane B's nine gates and three of lane A's take ``lane_a`` spares. One NOR2, the NAND2 and the inverter of lane A's decode, its XOR2 and its OAI22 take the ``spread`` cluster ``spare_spread_22``, which lies nearer to lane A's opcode register and select than the free ``lane_a`` spares of those roles. The ring's AO22 and the ingress tie take ``spread`` spares beside the ring node and the ingress. The spare census holds the used spares to this table, by group and role, and fails on any other use.
 
 .. list-table:: Planned spare use
    :header-rows: 1
@@ -656,21 +656,30 @@ The two lanes' result selects lie side by side. Lane A's moved pins lie 23 um fr
      - gates
    * - lane_a
      - nor2
-     - 8
+     - 7
    * - lane_a
      - nand2
-     - 4
+     - 3
    * - lane_a
      - inv
-     - 2
+     - 1
    * - lane_a
      - xor2
-     - 2
-   * - lane_b
-     - nor2
      - 1
    * - spread
      - nor2
+     - 1
+   * - spread
+     - nand2
+     - 1
+   * - spread
+     - inv
+     - 1
+   * - spread
+     - xor2
+     - 1
+   * - spread
+     - oai22
      - 1
    * - spread
      - ao22
@@ -679,12 +688,12 @@ The two lanes' result selects lie side by side. Lane A's moved pins lie 23 um fr
      - tie
      - 1
 
-That is 19 gates and one tie cell, within every group's stock (24 of each role in ``lane_a`` and ``lane_b``, 32 in ``spread``). No buffer or inverter beyond the two decode inverters is used, so all 110 BUFx2 and 108 INVx2 spares stay for hold or drive repairs. A tie pair on an AO22 takes the low net of the gate's own cluster.
+That is 18 gates and one tie cell, within every group's stock (24 of each role in ``lane_a`` and ``lane_b``, 32 in ``spread``). No buffer or inverter beyond the two decode inverters is used, so all 110 BUFx2 and 108 INVx2 spares stay for hold or drive repairs. A tie pair on an AO22 takes the low net of the gate's own cluster.
 
 Timing at the patch points
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every spare is an LVT gate at x1 or x2, and a swap to SLVT would change the base layers, so the patch must fit the slack that the control nets have. The opcode register's outputs are early, so only the pins on the compare's path matter. The table gives the flow's setup slack at SS through each such pin on the ECO layout and on the change's layout built from the patch of commit 3ac6b48, as the stages of ``make eco2-layout`` report them before the edits and after the final timing, with the spare that drives the pin, its delay on that path and the length of its output wire.
+Every spare is an LVT gate at x1 or x2, and a swap to SLVT would change the base layers, so the patch must fit the slack that the control nets have. The opcode register's outputs are early, so only the pins on the compare's path matter. The table gives the flow's setup slack at SS through each such pin on the ECO layout and on the change's layout built from the committed patch, as the stages of ``make eco2-layout`` report them before the edits and after the final timing, with the spare that drives the pin and its delay on the pin's worst path.
 
 .. list-table::
    :header-rows: 1
@@ -693,39 +702,39 @@ Every spare is an LVT gate at x1 or x2, and a swap to SLVT would change the base
      - function
      - ECO layout
      - change
-     - spare, delay, wire
-   * - ``remap15391/B`` (lane A)
-     - not take operand
-     - 200.0 ps
-     - 59.3 ps
-     - NOR2x1 ``spare_lane_a_06_nor2``, 64.3 ps, 27.0 um
-   * - ``remap15342/A2`` (lane A)
+     - spare, its delay on the path
+   * - ``_163524_/C`` (lane A)
+     - take operand
+     - 155.6 ps
+     - 89.3 ps
+     - OAI22x1 ``spare_spread_22_oai22``, 34.6 ps
+   * - ``_156071_/A1`` (lane A)
      - reversed compare
-     - 274.1 ps
-     - 202.7 ps
-     - XOR2x1 ``spare_lane_a_22_xor2``, 52.0 ps, 16.9 um
-   * - ``_158355_/C1`` (lane B)
+     - 183.3 ps
+     - 78.8 ps
+     - XOR2x1 ``spare_spread_22_xor2``, 50.9 ps
+   * - ``_163531_/A`` (lane B)
      - not take operand
-     - 178.7 ps
-     - 88.1 ps
-     - NOR2x1 ``spare_lane_a_04_nor2``, 44.8 ps, 15.1 um
-   * - ``_158374_/A2``, ``_158377_/A2`` (lane B)
+     - 223.7 ps
+     - 25.6 ps
+     - NOR2x1 ``spare_lane_a_15_nor2``, 67.4 ps
+   * - ``remap15512/A`` (lane B)
      - reversed compare
-     - 229.0 ps, 229.9 ps
-     - 157.2 ps, 156.5 ps
-     - XOR2x1 ``spare_lane_a_16_xor2``, 41.9 ps, 8.6 um
-   * - ``eco_2/Y`` (ingress)
+     - 237.3 ps
+     - 91.7 ps
+     - XOR2x1 ``spare_lane_a_22_xor2``, 48.5 ps
+   * - ``eco_3/Y`` (ingress)
      - reserved opcode
-     - 85.4 ps
-     - 123.7 ps
+     - 61.0 ps
+     - 74.8 ps
      - none: the late pin A2 is tied low
-   * - ``_123940_/A1`` (ring)
+   * - ``_106975_/A1`` (ring)
      - ID bit 0
-     - 5,414.5 ps
-     - 5,353.5 ps
-     - AO22x1 ``spare_spread_01_ao22``, 47.5 ps, 16.9 um
+     - 5,404.6 ps
+     - 5,373.2 ps
+     - AO22x1 ``spare_spread_02_ao22``
 
-The other moved pins keep over 150 ps. Hold at FF through every patch pin is 110.9 ps or more in the functional mode, except the ring's 79.3 ps and the ingress gate's 22.2 ps, and the shift mode meets the margins at every pin that it times. Every path through the patch meets the setup margin of 10 ps and the hold margin of 8 ps, and the layout stage stops if one does not. The lanes' worst paths into ``new_value``, the adders, read +22.7 ps (lane A) and +54.3 ps (lane B) against +25.6 and +54.4 ps on the ECO layout. Lane A's adder ends pass through the select gate whose pin B the patch drives (``remap15391``), which reads 2.7 ps slower with the spare on that pin.
+The other moved pins keep over 350 ps. Hold at FF through every patch pin is 126.6 ps or more in the functional mode, except the ring's 72.1 ps and the ingress gate's 31.6 ps, and the shift mode meets the margins at every pin that it times. Every path through the patch meets the setup margin of 10 ps and the hold margin of 8 ps, and the layout stage stops if one does not. The lanes' worst paths into ``new_value`` read +34.5 ps (lane A) and +11.9 ps (lane B) against +36.1 and +12.7 ps on the ECO layout. Lane B's take-operand pin takes a NOR2 of ``take`` in place of the netlist's inverse of ``take``, and the spare's input load slows the gate that drives ``take``, so that pin is the patch's closest, 198 ps below its slack on the ECO layout.
 
 Go or no-go
 ~~~~~~~~~~~
@@ -756,7 +765,7 @@ The change goes ahead in the metal layers only if the patch sits on nets that th
      - not computed
      - 7.0 ps (a macro input)
 
-A negative figure means that the flow reads setup worse than sign-off. The flow is pessimistic at most ends and reads at most 7.0 ps better at any end. The smallest predicted slack on the patch is 59.3 ps, at lane A's take-operand pin, so the sign-off slack there is expected at 52.3 ps or more. The ingress gate reads 123.7 ps. The change is therefore a go in the metal layers alone.
+A negative figure means that the flow reads setup worse than sign-off. The flow is pessimistic at most ends and reads at most 7.0 ps better at any end. The smallest predicted slack on the patch is 25.6 ps, at lane B's take-operand pin, so the sign-off slack there is expected at 18.6 ps or more. The ingress gate reads 74.8 ps. The change is therefore a go in the metal layers alone.
 
 Layout
 ~~~~~~
@@ -768,7 +777,7 @@ Layout
 Figures of the change
 ~~~~~~~~~~~~~~~~~~~~~
 
-The sign-off configuration bounds the change's figures, derived from the patch before the build. The measured column is that of a partial sign-off run of the change's layout, built from the patch of commit 3ac6b48 (``signoff run signoff/lynden_tae_eco2.toml --only frozen,goals,structure,crossings``), in which the frozen check found the ports, pins, pin order, outline, base layers and clock tree unchanged.
+The sign-off configuration bounds the change's figures, derived from the patch before the build. The measured column is that of a partial sign-off run of the change's layout, built from the committed patch (``signoff run signoff/lynden_tae_eco2.toml --only frozen,goals,structure,crossings``), in which the frozen check found the ports, pins, pin order, outline, base layers and clock tree unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -782,9 +791,9 @@ The sign-off configuration bounds the change's figures, derived from the patch b
      - 0 each
      - a change in the metal layers alone
    * - ``nets_rerouted``
-     - 51 to 60
-     - 53
-     - The 19 gates' outputs are new nets, and 21 existing nets gain or lose a pin: 17 that the gates read, three that lose loads and that no gate reads (``_075569_`` and ``_080800_``, whose loads all move, and ``net2082``) and the tied pin's net. Each cluster whose gate takes an input, and the tie's cluster, changes its low net. A cluster holds one NOR2, so the ten NOR2 gates lie in ten clusters, and the tie takes a cluster beside the ingress that holds none of the gates, so there are at least 11 such nets, and at most one for each gate and the tie, 20. Any more means the router moved a held net.
+     - 47 to 57
+     - 48
+     - The 18 gates' outputs are new nets, and 20 existing nets gain or lose a pin: 17 that the gates read, two that lose loads and that no gate reads (``_078491_`` and ``_072100_``, whose loads all move) and the tied pin's net. Each cluster whose gate takes an input, and the tie's cluster, changes its low net. A cluster holds one NOR2, so the eight NOR2 gates lie in eight clusters, and the tie takes a cluster beside the ingress that holds none of the gates, so there are at least 9 such nets, and at most one for each gate and the tie, 19. Any more means the router moved a held net.
 
 Model checking
 --------------

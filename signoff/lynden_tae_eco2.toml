@@ -40,8 +40,8 @@ max = 0
 # opcode 11 in the metal layers
 [[goal]]
 figure = "nets_rerouted"
-min = 51
-max = 60
+min = 47
+max = 57
 
 # The change keeps every pin and clock, so its hand-off files equal the
 # committed ones
