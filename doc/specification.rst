@@ -705,24 +705,24 @@ Every spare is an LVT gate at x1 or x2, and a swap to SLVT would change the base
      - spare, its delay on the path
    * - ``_163524_/C`` (lane A)
      - take operand
-     - 155.6 ps
+     - 156.0 ps
      - 89.3 ps
      - OAI22x1 ``spare_spread_22_oai22``, 34.6 ps
    * - ``_156071_/A1`` (lane A)
      - reversed compare
-     - 183.3 ps
-     - 78.8 ps
-     - XOR2x1 ``spare_spread_22_xor2``, 50.9 ps
+     - 183.5 ps
+     - 77.7 ps
+     - XOR2x1 ``spare_spread_22_xor2``, 51.3 ps
    * - ``_163531_/A`` (lane B)
      - not take operand
-     - 223.7 ps
-     - 25.6 ps
-     - NOR2x1 ``spare_lane_a_15_nor2``, 67.4 ps
+     - 223.4 ps
+     - 25.5 ps
+     - NOR2x1 ``spare_lane_a_15_nor2``, 67.2 ps
    * - ``remap15512/A`` (lane B)
      - reversed compare
-     - 237.3 ps
-     - 91.7 ps
-     - XOR2x1 ``spare_lane_a_22_xor2``, 48.5 ps
+     - 237.6 ps
+     - 91.4 ps
+     - XOR2x1 ``spare_lane_a_22_xor2``, 49.8 ps
    * - ``eco_3/Y`` (ingress)
      - reserved opcode
      - 61.0 ps
@@ -734,7 +734,7 @@ Every spare is an LVT gate at x1 or x2, and a swap to SLVT would change the base
      - 5,373.2 ps
      - AO22x1 ``spare_spread_02_ao22``
 
-The other moved pins keep over 350 ps. Hold at FF through every patch pin is 126.6 ps or more in the functional mode, except the ring's 72.1 ps and the ingress gate's 31.6 ps, and the shift mode meets the margins at every pin that it times. Every path through the patch meets the setup margin of 10 ps and the hold margin of 8 ps, and the layout stage stops if one does not. The lanes' worst paths into ``new_value`` read +34.5 ps (lane A) and +11.9 ps (lane B) against +36.1 and +12.7 ps on the ECO layout. Lane B's take-operand pin takes a NOR2 of ``take`` in place of the netlist's inverse of ``take``, and the spare's input load slows the gate that drives ``take``, so that pin is the patch's closest, 198 ps below its slack on the ECO layout.
+The other moved pins keep over 350 ps. Hold at FF through every patch pin is 127.0 ps or more in the functional mode, except the ring's 72.1 ps and the ingress gate's 31.6 ps, and the shift mode meets the margins at every pin that it times. Every path through the patch meets the setup margin of 10 ps and the hold margin of 8 ps, and the layout stage stops if one does not. The lanes' worst paths into ``new_value`` read +34.7 ps (lane A) and +12.3 ps (lane B) against +36.1 and +13.0 ps on the ECO layout. Lane B's take-operand pin takes a NOR2 of ``take`` in place of the netlist's inverse of ``take``, and the spare's input load slows the gate that drives ``take``, so that pin is the patch's closest, 198 ps below its slack on the ECO layout.
 
 Go or no-go
 ~~~~~~~~~~~
@@ -765,7 +765,7 @@ The change goes ahead in the metal layers only if the patch sits on nets that th
      - not computed
      - 7.0 ps (a macro input)
 
-A negative figure means that the flow reads setup worse than sign-off. The flow is pessimistic at most ends and reads at most 7.0 ps better at any end. The smallest predicted slack on the patch is 25.6 ps, at lane B's take-operand pin, so the sign-off slack there is expected at 18.6 ps or more. The ingress gate reads 74.8 ps. The change is therefore a go in the metal layers alone.
+A negative figure means that the flow reads setup worse than sign-off. The flow is pessimistic at most ends and reads at most 7.0 ps better at any end. The smallest predicted slack on the patch is 25.5 ps, at lane B's take-operand pin, so the sign-off slack there is expected at 18.5 ps or more. The ingress gate reads 74.8 ps. The change is therefore a go in the metal layers alone.
 
 Layout
 ~~~~~~

@@ -5,9 +5,13 @@ import argparse
 import collections
 import hashlib
 import os
+import re
 import sys
 
 from eco_netlist import Library, Netlist, compile_function
+
+# A lane's operand register in its execute stage (bits 90 to 153)
+OPERAND_REGISTER = re.compile(r"(u_lane_[ab])\.execute_stage\[(9\d|1[0-4]\d|15[0-3])\]$")
 
 sys.setrecursionlimit(100000)
 
@@ -119,9 +123,26 @@ class Simulator:
         self.values = {}
         self.functions = {}
 
-    def source(self, key):
+    def random(self, key):
         digest = hashlib.shake_128(f"{self.seed}:{key}".encode()).digest(self.width // 8)
         return int.from_bytes(digest, "little")
+
+    def source(self, key):
+        """A register's state, a macro's output or a port, by name. In half
+        the patterns a lane's operand is the complement of its old value with
+        a few bits flipped, so the sum's carries run far, as random words
+        seldom make them; a net that equals a sum bit only on short carries
+        then shows its difference."""
+        operand = OPERAND_REGISTER.match(key)
+        if not operand:
+            return self.random(key)
+        lane, bit = operand.group(1), int(operand.group(2)) - 90
+        old = self.random(f"{lane}.old_value[{bit}]")
+        far = self.random(f"{lane}.carries")
+        flips = self.full
+        for round_ in range(4):
+            flips &= self.random(f"{lane}.flips[{bit}].{round_}")
+        return (((self.full ^ old) ^ flips) & far) | (self.random(key) & (self.full ^ far))
 
     def function(self, cell, output):
         key = (cell, output)
@@ -154,7 +175,7 @@ class Simulator:
             cell, pins = self.design.netlist.instances[instance]
             if self.design.cell_kind(cell) == "other":
                 if pin in ("Q", "QN"):
-                    state = self.source(instance)
+                    state = self.source(instance.split("$")[0])
                     self.values[current] = state if pin == "Q" else self.full ^ state
                 else:
                     self.values[current] = self.source(f"{instance}/{pin}")
@@ -224,7 +245,7 @@ def main():
     parser.add_argument("--prefix", default="eco_")
     parser.add_argument("--last-select", action="append", default=[], metavar="LANE",
                         help="lane whose new_value takes the saturating sum through one last select a bit")
-    parser.add_argument("--patterns", type=int, default=2048, help="random patterns of the simulation check")
+    parser.add_argument("--patterns", type=int, default=4096, help="patterns of the simulation check")
     parser.add_argument("--seed", default="lynden")
     args = parser.parse_args()
 
@@ -589,7 +610,7 @@ def main():
     if mismatches:
         sys.exit(f"eco_patch: {len(mismatches)} registers differ from the patched netlist in simulation, "
                  f"such as {mismatches[0]}")
-    print(f"eco_patch: every changed register equals the patched netlist over {args.patterns} random patterns")
+    print(f"eco_patch: every changed register equals the patched netlist over {args.patterns} patterns")
 
     # Sweep the routed gates that the reconnection leaves without loads
     loads = {net: len(pins) for net, pins in routed.loads.items()}
