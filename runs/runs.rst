@@ -379,3 +379,84 @@ Each row is one run of the flow that decided something. The records beside this 
      - 19,608
 
 Runs that judge the bench, its mutants and the time of CI, without a new layout, are kept in their own records: "Bench coverage and the second mutants round" and "Surviving mutants and CI time".
+   * - power-on gate, block (commit 2d0db82)
+     - Ports at a power-on reset
+     - routed, final timing, own checks
+     - +35.2
+     - 0
+     - +9.0
+     - 
+     - 0
+     - 19,687
+   * - ECO on it, first build
+     - Ports at a power-on reset
+     - ECO database with GDS
+     - +0.1 (``north_fill_ready``)
+     - 0
+     - +9.0
+     - 
+     - 0
+     - 19,721
+   * - ECO, SLVT step on every path under the margin (commit b8c93d0)
+     - Ports at a power-on reset
+     - ECO database with GDS
+     - +12.7
+     - 0
+     - +9.0
+     - 
+     - 0
+     - 19,721
+   * - opcode 11 derived again (commit 2384e64)
+     - Ports at a power-on reset
+     - routed change, GDS, proofs
+     - +11.9 (lowest patch pin +25.6)
+     - 0
+     - +9.0
+     - 
+     - 0
+     - 19,721
+   * - whole run of the block with ``--record`` (commit 2384e64, fresh clone)
+     - Ports at a power-on reset
+     - GDS, views, own checks, whole sign-off run, PASS
+     - +35.2 (sign-off at SS: +43.0)
+     - 0
+     - +9.0 (sign-off at FF: +8.7, shift mode +8.7)
+     - 
+     - 0 in 145 of 722 windows
+     - 19,687
+   * - whole run of the ECO level with ``--record`` (commit 2384e64, same clone), stopped
+     - Ports at a power-on reset
+     - GDS, views, own checks, sign-off run, FAIL on equiv and rtl at ``u_lane_b.new_value[46]``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ECO, carries found on far-running carries (commit cc98cb8)
+     - Ports at a power-on reset
+     - ECO database with GDS, proof
+     - +13.0
+     - 0
+     - +9.0
+     - 
+     - 0
+     - 19,721
+   * - opcode 11 on that ECO
+     - Ports at a power-on reset
+     - routed change, GDS
+     - +12.3 (lowest patch pin +25.5)
+     - 0
+     - +9.0
+     - 
+     - 0
+     - 19,721
+   * - whole run of the ECO level with ``--record`` (commit cc98cb8, same clone)
+     - Ports at a power-on reset
+     - GDS, views, own checks, whole sign-off run, PASS
+     - +13.0 (sign-off at SS: +25.6)
+     - 0
+     - +9.0 (sign-off at FF: +8.7, shift mode +8.7)
+     - 
+     - 0 in 145 of 722 windows
+     - 19,721
