@@ -7,19 +7,19 @@ lynden_tae,bench_completions_per_cycle,1.335
 lynden_tae,bench_hit_latency_cycles,8
 lynden_tae,bench_power_from_ns,5917.04
 lynden_tae,bench_power_to_ns,6387.44
-lynden_tae,cell_area_um2,19574
+lynden_tae,cell_area_um2,19686.7
 lynden_tae,core_area_um2,70627.3
 lynden_tae,die_area_um2,71850.8
-lynden_tae,excepted_endpoints,942
+lynden_tae,excepted_endpoints,954
 lynden_tae,exceptions,22
-lynden_tae,hold_slack_ns,0.009058
+lynden_tae,hold_slack_ns,0.008749
 lynden_tae,max_delays_ns,11.176
 lynden_tae,period_ns,1.176
-lynden_tae,power_mw,119.378
-lynden_tae,setup_slack_ns,0.02654
-lynden_tae,synth_cells,101359
-lynden_tae,timed_endpoints,114980
-lynden_tae,wire_length_um,1.21721e+06
+lynden_tae,power_mw,119.787
+lynden_tae,setup_slack_ns,0.043011
+lynden_tae,synth_cells,101163
+lynden_tae,timed_endpoints,115139
+lynden_tae,wire_length_um,1.25697e+06
 lynden_tae-eco,bench_atomics_per_cycle,2
 lynden_tae-eco,bench_atomics_per_cycle_distinct_completions,1.335
 lynden_tae-eco,bench_atomics_per_cycle_random_banks,1.633
@@ -28,19 +28,19 @@ lynden_tae-eco,bench_completions_per_cycle,1.335
 lynden_tae-eco,bench_hit_latency_cycles,8
 lynden_tae-eco,bench_power_from_ns,5917.04
 lynden_tae-eco,bench_power_to_ns,6387.44
-lynden_tae-eco,cell_area_um2,19607.7
+lynden_tae-eco,cell_area_um2,19720.6
 lynden_tae-eco,core_area_um2,70627.3
 lynden_tae-eco,die_area_um2,71850.8
-lynden_tae-eco,excepted_endpoints,942
+lynden_tae-eco,excepted_endpoints,954
 lynden_tae-eco,exceptions,22
-lynden_tae-eco,hold_slack_ns,0.008915
+lynden_tae-eco,hold_slack_ns,0.008749
 lynden_tae-eco,max_delays_ns,11.176
 lynden_tae-eco,period_ns,1.176
-lynden_tae-eco,power_mw,119.429
-lynden_tae-eco,setup_slack_ns,0.042768
-lynden_tae-eco,synth_cells,100321
-lynden_tae-eco,timed_endpoints,115135
-lynden_tae-eco,wire_length_um,1.22038e+06
+lynden_tae-eco,power_mw,119.844
+lynden_tae-eco,setup_slack_ns,0.025628
+lynden_tae-eco,synth_cells,101381
+lynden_tae-eco,timed_endpoints,115139
+lynden_tae-eco,wire_length_um,1.26029e+06
 lynden_tae-eco2,bench_atomics_per_cycle,2
 lynden_tae-eco2,bench_atomics_per_cycle_distinct_completions,1.335
 lynden_tae-eco2,bench_atomics_per_cycle_random_banks,1.633
