@@ -94,7 +94,7 @@ The ECO level's first whole sign-off run on this base (``signoff run signoff/lyn
             fail registers: 1 of 27258 registers' next states differ from the synthesised netlist: u_lane_b.new_value[46]
     FAIL  rtl          5 of 6 items passed, 1592 s
 
-``make eco-equivalence`` had ended INCONCLUSIVE (exit 2) on the same layout twice, once with a wall budget of 7,200 s: its hint ladder left one compare point, ``u_lane_b.new_value`` bit 46, undecided. The ECO script rebuilds six of lane B's sum bits, 46 among them, from the half-sum and the carry into the bit, and it finds the carry net in the lane's adder by simulation over 2,048 random words. Random words seldom make a carry run far, and a net of the new adder matched the carry into bit 46 on every pattern while differing from it when a carry runs across many bits. A simulation of the ECO netlist against the ECO's synthesized netlist, with the operand equal to the complement of the old value with a few bits flipped in half of 8,192 patterns, showed ``new_value[46]`` of lane B differing on 40 patterns, and no other bit.
+``make eco-equivalence`` had ended with no answer on the same layout twice, once with a wall budget of 7,200 s in place of 1,800 s: the proof left one compare point, ``u_lane_b.new_value`` bit 46, undecided. The ECO script rebuilds six of lane B's sum bits, 46 among them, from the half-sum and the carry into the bit, and it finds the carry net in the lane's adder by simulation over 2,048 random words. Random words seldom make a carry run far, and a net of the new adder matched the carry into bit 46 on every pattern while differing from it when a carry runs across many bits. A simulation of the ECO netlist against the ECO's synthesized netlist, with the operand equal to the complement of the old value with a few bits flipped in half of 8,192 patterns, showed ``new_value[46]`` of lane B differing on 40 patterns, and no other bit.
 
 The script's simulator now gives each lane's operand that form in half the patterns and takes 4,096 patterns. It picks another carry net for bit 46; the same simulation finds no difference on any bit of either lane, and ``make eco-equivalence`` proved the rebuilt ECO netlist EQUIVALENT to the patched RTL. The rebuilt ECO reads +13.0 ps of setup in the layout's timing, and the opcode 11 patch holds unchanged on it, with its patch-point slacks moved by tenths of a picosecond.
 
@@ -110,7 +110,7 @@ Sign-off runs
 
 All runs were made in one fresh clone with an empty ``build/``, one whole run at a time, with ``--record`` and eight checks side by side; none was made with the release bars.
 
-- ``make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record`` at commit 2384e64 built the block to GDS with its views and own checks, which all passed (the hand-off pin table and top constraints rebuilt equal to the committed ones), and its run gave ``SIGNOFF PASS lynden_tae: 29 passed; not applicable: frozen, antenna, levels, faults, record``. Setup at SS +43.0 ps (shift +1,046.8 ps), hold at FF +8.7 ps in both modes, IR drop 2.36% on VDD and 1.60% on VSS, power 119.8 mW, mutants 26 of 30 and 20 of 20, lines 99.9% and branches 99.6%, gatesim 24 of 24 runs. The command then stopped at the ECO's own proof (INCONCLUSIVE), 1 hour 2 minutes after its start, with a peak of 16.8 GB.
+- ``make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record`` at commit 2384e64 built the block to GDS with its views and own checks, which all passed (the hand-off pin table and top constraints rebuilt equal to the committed ones), and its run gave ``SIGNOFF PASS lynden_tae: 29 passed; not applicable: frozen, antenna, levels, faults, record``. Setup at SS +43.0 ps (shift +1,046.8 ps), hold at FF +8.7 ps in both modes, IR drop 2.36% on VDD and 1.60% on VSS, power 119.8 mW, mutants 26 of 30 and 20 of 20, lines 99.9% and branches 99.6%, gatesim 24 of 24 runs. The command then stopped at the ECO's own proof (no answer), 1 hour 2 minutes after its start, with a peak of 16.8 GB.
 - The ECO level's run at that commit failed equiv and rtl (section above) and was stopped.
 - At commit cc98cb8 the ECO was built again with its proof, views and own checks, which all passed, and its run took 39 minutes: ``SIGNOFF PASS lynden_tae-eco: 30 passed; not applicable: antenna, levels, faults, record``. Setup at SS +25.6 ps (shift +1,046.8 ps), hold at FF +8.7 ps, IR drop 2.36%, power 119.8 mW, mutants 26 of 30 and 20 of 20, frozen check 304 cells added, 24 removed, 45 resized, none moved, 691 nets rerouted.
 - The opcode 11 level was built again in the same clone with its proofs (21 of 21 nets), views and own checks, which all passed; the layout rerouted 48 nets with no cell changed. Its whole run was still under way when this record was written.
