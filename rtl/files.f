@@ -20,5 +20,6 @@ rtl/tae_scoreboard.sv
 rtl/tae_sram_256x128.sv
 rtl/tae_sram_256x64.sv
 rtl/tae_sync.sv
+rtl/tae_reset_sync.sv
 rtl/tae_trigger.sv
 rtl/tae_write_queue.sv
