@@ -49,16 +49,16 @@ lynden_tae-eco2,bench_completions_per_cycle,1.335
 lynden_tae-eco2,bench_hit_latency_cycles,8
 lynden_tae-eco2,bench_power_from_ns,5917.04
 lynden_tae-eco2,bench_power_to_ns,6387.44
-lynden_tae-eco2,cell_area_um2,19607.7
+lynden_tae-eco2,cell_area_um2,19720.6
 lynden_tae-eco2,core_area_um2,70627.3
 lynden_tae-eco2,die_area_um2,71850.8
-lynden_tae-eco2,excepted_endpoints,942
+lynden_tae-eco2,excepted_endpoints,954
 lynden_tae-eco2,exceptions,22
-lynden_tae-eco2,hold_slack_ns,0.008915
+lynden_tae-eco2,hold_slack_ns,0.008749
 lynden_tae-eco2,max_delays_ns,11.176
 lynden_tae-eco2,period_ns,1.176
-lynden_tae-eco2,power_mw,119.43
-lynden_tae-eco2,setup_slack_ns,0.039881
-lynden_tae-eco2,synth_cells,101556
-lynden_tae-eco2,timed_endpoints,115135
-lynden_tae-eco2,wire_length_um,1.22084e+06
+lynden_tae-eco2,power_mw,119.846
+lynden_tae-eco2,setup_slack_ns,0.024239
+lynden_tae-eco2,synth_cells,101258
+lynden_tae-eco2,timed_endpoints,115139
+lynden_tae-eco2,wire_length_um,1.26092e+06
