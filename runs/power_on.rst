@@ -105,15 +105,27 @@ The new synthesis renumbered the combinational nets and rebuilt the lanes' resul
 
 Lane A's take-operand pin now reads ``take`` itself rather than its inverse, so one OAI22 gives it where two NOR2 gates stood before: 18 spare gates and one tie in all. ``make eco2-net-proofs`` proved 21 of 21 reused nets. The rerouted-net bounds, derived from the patch, became 47 to 57, and the layout routed 48 nets again with no cell added, removed, resized or moved. The smallest setup slack at a patch pin is +25.6 ps, at lane B's take-operand pin, where the NOR2's input load slows the gate that drives ``take``; the layout's worst setup is +11.9 ps, lane B's ``new_value``, against +12.7 ps on the ECO layout. Lane B's decode reads ``~opcode[0]`` on the register's own output net, whose slew at SS is 221 ps with the spare's load.
 
+The synchronizer's own file
+---------------------------
+
+The power-on synchronizer was first written into ``rtl/tae_sync.sv`` below ``tae_sync``, so that file held two modules. It moved to ``rtl/tae_reset_sync.sv`` with its name and contents unchanged (commit d30663f). The file list and the design description, which synthesis and the three sign-off configurations read, name it right after ``rtl/tae_sync.sv``, so synthesis reads the modules in the same order as before. The reset check simulates the netlist, and the crossing check reads only ``tae_sync`` and ``tae_crossing``, so neither list of sources changed.
+
+The move changes no netlist:
+
+- Synthesis of the new sources gave the block's, the ECO's and the opcode 11 level's synthesized netlists equal byte for byte to those of commit 56fd517.
+- In a build of commit 56fd517, the netlists after the chain order, of the ECO and of the opcode 11 change were proved EQUIVALENT to the new sources (``make equivalence``, ``make eco-equivalence``, ``make eco2-equivalence``). No layout stage ran again.
+- The layouts built from commit d30663f in a fresh clone have the same final netlists, DEF and SPEF as those of the build of commit 56fd517, at all three levels, and the same GDS once the date fields of the GDS headers are left out.
+
 Sign-off runs
 -------------
 
-All runs were made in one fresh clone with an empty ``build/``, one whole run at a time, with ``--record`` and eight checks side by side; none was made with the release bars.
+All runs were made in fresh clones with an empty ``build/``, one whole run at a time, with ``--record`` and eight checks side by side.
 
 - ``make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record`` at commit 2384e64 built the block to GDS with its views and own checks, which all passed (the hand-off pin table and top constraints rebuilt equal to the committed ones), and its run gave ``SIGNOFF PASS lynden_tae: 29 passed; not applicable: frozen, antenna, levels, faults, record``. Setup at SS +43.0 ps (shift +1,046.8 ps), hold at FF +8.7 ps in both modes, IR drop 2.36% on VDD and 1.60% on VSS, power 119.8 mW, mutants 26 of 30 and 20 of 20, lines 99.9% and branches 99.6%, gatesim 24 of 24 runs. The command then stopped at the ECO's own proof (no answer), 1 hour 2 minutes after its start, with a peak of 16.8 GB.
 - The ECO level's run at that commit failed equiv and rtl (section above) and was stopped.
 - At commit cc98cb8 the ECO was built again with its proof, views and own checks, which all passed, and its run took 39 minutes: ``SIGNOFF PASS lynden_tae-eco: 30 passed; not applicable: antenna, levels, faults, record``. Setup at SS +25.6 ps (shift +1,046.8 ps), hold at FF +8.7 ps, IR drop 2.36%, power 119.8 mW, mutants 26 of 30 and 20 of 20, frozen check 304 cells added, 24 removed, 45 resized, none moved, 691 nets rerouted.
-- The opcode 11 level was built again in the same clone with its proofs (21 of 21 nets), views and own checks, which all passed; the layout rerouted 48 nets with no cell changed. Its whole run was still under way when this record was written.
+- The opcode 11 level was built again in the same clone with its proofs (21 of 21 nets), views and own checks, which all passed; the layout rerouted 48 nets with no cell changed. Its whole run was stopped by the end of the working session before it finished.
+- After the synchronizer moved to its own file, ``make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record`` at commit d30663f, in a second fresh clone, built all three levels with their proofs, views and own checks, which all passed, and ran the three whole runs one after another in 2 hours 27 minutes, with a peak of 20.4 GB in one process. Each passed. The block's and the ECO level's figures came out equal to those above, and the record rows with them. The opcode 11 level's run gave ``SIGNOFF PASS lynden_tae-eco2: 30 passed; not applicable: antenna, levels, faults, record``: setup at SS +24.2 ps (shift +1,085.5 ps), hold at FF +8.7 ps in both modes, IR drop 2.36%, power 119.8 mW, mutants 26 of 30 and 20 of 20, frozen check no cell added, removed, resized or moved and 48 nets rerouted, the rtl check with 7 of 83,985 compare points resting on random cycles. The shift-mode setup of all three levels is +1,085.5 ps (``ring_rst_n`` to the ring-in synchronizer); the +1,046.8 ps given above for the block and the ECO level equals the functional mode's recovery slack at the power-on synchronizer's clear, which was given in its place.
 
 The block's and the ECO's survivors are 4, 5, 19 and 28; 28 is the same change on the same line (``tae_scoreboard.sv`` line 336) that earlier draws numbered 27.
 

@@ -460,3 +460,30 @@ Runs that judge the bench, its mutants and the time of CI, without a new layout,
      - 
      - 0 in 145 of 722 windows
      - 19,721
+   * - whole run of the block with ``--record`` (commit d30663f, fresh clone)
+     - Ports at a power-on reset
+     - GDS, views, own checks, whole sign-off run, PASS
+     - +35.2 (sign-off at SS: +43.0)
+     - 0
+     - +9.0 (sign-off at FF: +8.7, shift mode +8.7)
+     - 
+     - 0 in 145 of 722 windows
+     - 19,687
+   * - whole run of the ECO level with ``--record`` (commit d30663f, same clone)
+     - Ports at a power-on reset
+     - GDS, views, own checks, whole sign-off run, PASS
+     - +13.0 (sign-off at SS: +25.6)
+     - 0
+     - +9.0 (sign-off at FF: +8.7, shift mode +8.7)
+     - 
+     - 0 in 145 of 722 windows
+     - 19,721
+   * - whole run of the opcode 11 level with ``--record`` (commit d30663f, same clone)
+     - Ports at a power-on reset
+     - GDS, proofs, views, own checks, whole sign-off run, PASS
+     - +12.3 (sign-off at SS: +24.2)
+     - 0
+     - +9.0 (sign-off at FF: +8.7, shift mode +8.7)
+     - 
+     - 0 in 145 of 722 windows
+     - 19,721
