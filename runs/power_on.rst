@@ -131,3 +131,7 @@ The block's and the ECO's survivors are 4, 5, 19 and 28; 28 is the same change o
 
 ``make ci`` passed in a clean clone with an empty ``HOME`` at commit 2384e64 in 12 minutes 38 seconds (bench with coverage and mutants 635 s) and at commit cc98cb8 in 8 minutes 22 seconds.
 
+Proofs of the surviving mutants
+-------------------------------
+
+``make mutant-proofs`` was run again on the RTL of commit d30663f. Survivor 99 was proved EQUIVALENT in 102 s, and ``make mutant-proofs-selftest`` showed both caught mutants different, as before. The proof of survivor 4, EQUIVALENT in 615 s at commit 262a255, now ends with no answer: the checker stopped its search at its own time limit after 873 s, and the target failed on survivor 4. A second run stopped after 874 s, and a trial with the job's wall budget raised from 1,200 s to 3,600 s stopped after 919 s, since the search has a limit of its own. The kept part of that proof (top, counter unit and trigger) holds the reset unit, which now has the asynchronously cleared synchronizer; why the proof no longer closes was not worked out. Survivor 4 therefore stands without a proof on this RTL. The sign-off runs count it as a survivor in any case, and their mutant figures stay within the bars.
