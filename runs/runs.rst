@@ -487,3 +487,12 @@ Runs that judge the bench, its mutants and the time of CI, without a new layout,
      - 
      - 0 in 145 of 722 windows
      - 19,721
+   * - release runs of all three levels (commit cc2df50, second fresh clone built at d30663f)
+     - Ports at a power-on reset
+     - whole sign-off runs with the release bars, each PASS with its figures within the record
+     - sign-off at SS: +43.0, +25.6, +24.2
+     - 0
+     - sign-off at FF: +8.7 at each level
+     - 
+     - 0 in 145 of 722 windows
+     - 19,687, 19,721, 19,721
