@@ -124,7 +124,7 @@ All runs were made in fresh clones with an empty ``build/``, one whole run at a 
 - ``make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record`` at commit 2384e64 built the block to GDS with its views and own checks, which all passed (the hand-off pin table and top constraints rebuilt equal to the committed ones), and its run gave ``SIGNOFF PASS lynden_tae: 29 passed; not applicable: frozen, antenna, levels, faults, record``. Setup at SS +43.0 ps (shift +1,046.8 ps), hold at FF +8.7 ps in both modes, IR drop 2.36% on VDD and 1.60% on VSS, power 119.8 mW, mutants 26 of 30 and 20 of 20, lines 99.9% and branches 99.6%, gatesim 24 of 24 runs. The command then stopped at the ECO's own proof (no answer), 1 hour 2 minutes after its start, with a peak of 16.8 GB.
 - The ECO level's run at that commit failed equiv and rtl (section above) and was stopped.
 - At commit cc98cb8 the ECO was built again with its proof, views and own checks, which all passed, and its run took 39 minutes: ``SIGNOFF PASS lynden_tae-eco: 30 passed; not applicable: antenna, levels, faults, record``. Setup at SS +25.6 ps (shift +1,046.8 ps), hold at FF +8.7 ps, IR drop 2.36%, power 119.8 mW, mutants 26 of 30 and 20 of 20, frozen check 304 cells added, 24 removed, 45 resized, none moved, 691 nets rerouted.
-- The opcode 11 level was built again in the same clone with its proofs (21 of 21 nets), views and own checks, which all passed; the layout rerouted 48 nets with no cell changed. Its whole run was stopped by the end of the working session before it finished.
+- The opcode 11 level was built again in the same clone with its proofs (21 of 21 nets), views and own checks, which all passed; the layout rerouted 48 nets with no cell changed. Its whole run was stopped before it finished.
 - After the synchronizer moved to its own file, ``make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record`` at commit d30663f, in a second fresh clone, built all three levels with their proofs, views and own checks, which all passed, and ran the three whole runs one after another in 2 hours 27 minutes, with a peak of 20.4 GB in one process. Each passed. The block's and the ECO level's figures came out equal to those above, and the record rows with them. The opcode 11 level's run gave ``SIGNOFF PASS lynden_tae-eco2: 30 passed; not applicable: antenna, levels, faults, record``: setup at SS +24.2 ps (shift +1,085.5 ps), hold at FF +8.7 ps in both modes, IR drop 2.36%, power 119.8 mW, mutants 26 of 30 and 20 of 20, frozen check no cell added, removed, resized or moved and 48 nets rerouted, the rtl check with 7 of 83,985 compare points resting on random cycles. The shift-mode setup of all three levels is +1,085.5 ps (``ring_rst_n`` to the ring-in synchronizer); the +1,046.8 ps given above for the block and the ECO level equals the functional mode's recovery slack at the power-on synchronizer's clear, which was given in its place.
 
 - ``make signoff SIGNOFF_JOBS=8`` with the release bars then ran in another fresh clone, built at commit d30663f and moved to cc2df50, which adds only the opcode 11 level's record rows, so no stage was built again. The three whole runs took 2 hours 17 minutes, and each passed with its figures within the record: ``SIGNOFF PASS lynden_tae: 30 passed; not applicable: frozen, antenna, levels, faults``, ``SIGNOFF PASS lynden_tae-eco: 31 passed; not applicable: antenna, levels, faults`` and ``SIGNOFF PASS lynden_tae-eco2: 31 passed; not applicable: antenna, levels, faults``.
